@@ -1,0 +1,155 @@
+Units and their boundaries
+==========================
+
+The block is one flat level, ``huaraz_sch``, built from the units below. This page gives the signals between them and
+their cycle relations. The ports, registers and visible behaviour are in the interface specification.
+
+All logic is clocked on the rising edge. Every register has a synchronous reset or none, since the kit's scan flops have
+no asynchronous reset. ``m_rst`` and ``h_rst`` are registered, active high, synchronous resets of the ``mclk`` and
+``hclk`` domains. ``h_rst_m`` is the ``hclk`` domain's reset seen in ``mclk`` (a synchronized level), and ``m_rst_h``
+the reverse. A gated unit is clocked by ``region_clk[r]`` and receives ``m_rst`` like every other ``mclk`` register.
+Since a region's clock runs during ``m_rst``, a synchronous reset reaches it.
+
+Cycle ``k`` is the clock period that starts at edge ``k``. "Registered" means the value in cycle ``k`` was computed in
+cycle ``k-1``.
+
+Regions and readiness
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Region
+     - Unit
+   * - 0, 1
+     - channel queue 0, 1
+     - ``u_chq0``, ``u_chq1``
+   * - 2, 3
+     - staging buffer 0, 1
+     - ``u_stage0``, ``u_stage1``
+   * - 4
+     - kernel engine
+     - ``u_kernel``
+
+``u_clocking`` holds one enable register per region, in ungated ``mclk`` logic, next to the region's clock gate.
+Its next value is ``m_rst | region_busy[r] | (hold_count[r] != 0)``, where the hold counter reloads to
+``hold_cycles`` whenever ``region_busy[r]`` is 1 and counts down otherwise. ``region_next_on[r]`` is that next value.
+The gate is an ICG cell (``ENA`` = the enable register, ``SE`` = ``scan_en``), so the region is clocked at edge ``k+1``
+exactly when the enable register is 1 in cycle ``k``.
+
+``region_open[r]`` is the registered bit "the region is clocked at the next edge and is not in reset": the enable
+register AND NOT ``m_rst``. Every ready into a gated region is the unit's own readiness (from its frozen state) ANDed
+with its ``region_open``. This AND is the only logic on the path, so a handshake completes only at an edge that the
+region sees.
+
+``region_busy[r]`` is formed at the top from each region's own ``busy`` output (registered state: work held, entries
+valid, commands in flight) and every valid that targets the region (see ``huaraz_sch.sv``).
+
+Ingress (``u_ingress``)
+-----------------------
+
+Asynchronous FIFO, 64 deep and 128 bits wide, on two 64x64 register files (``u_rf_lo`` bits 63:0, ``u_rf_hi`` bits
+127:64; write port on ``hclk``, read port on ``mclk``), with Gray pointers through two-flop synchronizers. The FIFO is
+held empty while either domain is in reset: the write side uses ``h_rst | m_rst_h``, the read side ``m_rst | h_rst_m``.
+``host_req_ready`` is "not full" AND NOT (``h_rst`` or ``m_rst_h``).
+
+On ``mclk`` the head is read from the register file (address in cycle ``k``, data in cycle ``k+1``) and decoded
+straight from the register file output into one head register. A memory request needs a free outstanding-table index
+of its channel (``index_available[c]``). It then offers ``host_enq_valid[c]`` with ``host_enq_write``,
+``host_enq_location``, ``host_enq_index = index_next[c]`` and ``host_enq_tag``. The transfer happens in a cycle in which
+``host_enq_valid[c] & host_enq_ready[c]``. The throttle sees that same AND as ``alloc_valid[c]``. ``wake_chq[c]`` is
+raised two cycles before the head can offer a request to channel ``c``, from the register file output of the
+following request. A configuration packet is offered on ``cfg_*`` instead. At most one request leaves per cycle, in
+FIFO order.
+
+Throttle (``u_throttle``) and buckets (``u_bucket0``, ``u_bucket1``)
+--------------------------------------------------------------------
+
+Ungated. Per channel: a 128-bit free map, a 128-bit "issued" map, and the 128x64 register file ``u_table0`` or
+``u_table1`` that holds timestamp (32), host tag (16), write (1) and epoch (1) of each outstanding index.
+``index_next[c]`` and ``index_available[c]`` are registered, and never name an index that was allocated in the cycle
+before. ``alloc_valid[c]`` allocates ``index_next[c]`` and writes its table word with the current 32-bit timestamp.
+``issued_valid[c]`` with ``issued_index[c]`` marks an index as sent to the channel.
+
+Completion front: one input register per channel (``chN_cpl_ready`` is registered: the register is empty or drains in
+this cycle). A kernel completion (tag bit 7) is offered to the kernel unit on ``kernel_cpl_*`` (tag bits 6:0). A host
+completion reads its table word, frees the index, computes the latency and, unless its epoch is old, offers a response
+on ``rsp_*[c]``. The epoch bit toggles when ``h_rst_m`` rises. While ``h_rst_m`` is 1 the throttle discards responses
+waiting for egress, and in the last cycle of ``h_rst_m`` it frees every index that is allocated and not issued (the
+queued host entries that the queues have flushed). The running average, the rate and its floor follow the interface
+specification. ``kernel_rate`` is registered and goes to both buckets. A bucket's ``mask_open`` is registered from the
+bucket's next value, where ``kernel_grant`` (the channel's grant this cycle went to a kernel entry) spends one token.
+
+Channel queue (``u_chq0``, ``u_chq1``)
+--------------------------------------
+
+Host and kernel queues of ``QUEUE_DEPTH`` entries, arbitration state in flops, payload in ``u_payload_host`` and
+``u_payload_kernel`` (32x46 register files, one word per entry, addressed by entry number), and the open-row table
+``u_open_row`` (64x28 SRAM). ``host_enq_ready``, ``kread_ready`` and ``kwrite_ready`` are "has a free entry" AND
+``region_open``. The kernel queue takes at most one entry per cycle: ``kread_ready`` is 0 while ``kwrite_valid`` is 1.
+While ``h_rst_m`` is 1 the host queue drops its entries and takes none.
+
+A grant is decided in cycle ``k`` from registered eligibility and written at edge ``k+1``. ``kernel_grant`` is 1 in
+cycle ``k`` when that grant goes to a kernel entry. ``issued_valid`` and ``issued_index`` report a host grant once its
+index has been read from the payload, at most three cycles after the grant. For a granted kernel write,
+``stage_read_soon`` is 1 in the cycle before ``stage_read_valid``, and ``stage_read_valid`` comes at least two cycles
+after the grant cycle. The staging buffer samples ``read_slot`` at the end of the ``stage_read_valid`` cycle and
+``stage_read_data`` is valid in the next cycle, until the next read.
+
+Commands leave through an output buffer in grant order. The buffer and the commands in formation together never exceed
+the credits that the grant logic counts, so the late ``cmd_ready`` is only registered into the buffer's pointers and
+never reaches the grant. ``busy`` is 1 while any entry is valid or any command is in formation or buffered.
+
+Staging buffer (``u_stage0``, ``u_stage1``)
+-------------------------------------------
+
+64 slots of 512 bits in two 64x256 SRAMs (``u_ram_lo`` bits 255:0, ``u_ram_hi`` bits 511:256), a free-slot map and a
+small queue of staged writes waiting for the kernel queue. ``result_ready`` is 1 when a slot and a place in that queue
+are free, the SRAM port is free in this cycle (no ``read_valid``), and ``region_open``. A result writes its slot at the
+end of the transfer cycle, and the staged write (location of ``result_line``, descriptor, slot) is offered on
+``kwrite_*`` from the next cycle. ``room`` is registered: at least two free slots and two free places. A slot is freed
+after its staging read. ``busy`` is 1 while any slot is in use.
+
+North ready (``u_north_ready``)
+-------------------------------
+
+Ungated. ``eng_res_ready`` is a register whose next value is ``region_next_on`` of both staging regions and the kernel
+region AND both ``stage_room`` AND NOT either ``stage_read_soon`` AND NOT ``m_rst``. ``eng_res_taken`` is
+``eng_res_valid & eng_res_ready``.
+
+Kernel engine (``u_kernel``)
+----------------------------
+
+Descriptor table ``u_desc`` (64x256 SRAM), the 256-bit assembly register, four address generators, the result input
+register and the result address counters. ``desc_ready`` is the engine's readiness AND ``region_open``. ``desc_op`` is
+0 for a word write (``desc_word``), 1 for a commit and 2 for a launch, with ``desc_data`` as the configuration write
+data. ``kernel_status`` is the value of the status register ``status_index`` (combinational).
+
+The result input register captures ``eng_res_data`` and ``eng_res_id`` at the end of each cycle with
+``eng_res_taken``. In the next cycle the engine finds the running filter generator of that id, forms the line address
+``result_base + count``, and offers it on ``result_valid[line[0]]`` with ``result_data``, ``result_line`` and
+``result_desc``. It holds the result (``result_held``) until the stage takes it. Generators offer reads on
+``kread_valid[c]``, one per channel per cycle, round robin among generators. ``cpl_*`` take kernel completions.
+``busy`` is 1 while a generator is running, a result is held, or a request is waiting.
+
+Configuration (``u_config``) and egress (``u_egress``)
+------------------------------------------------------
+
+Ungated. ``u_config`` holds the registers of the interface specification and answers each packet once on ``rsp_*``
+(egress input 2). It takes a new packet only when its response register is free. While ``h_rst_m`` is 1 it discards
+its pending response and any read in progress. Descriptor writes and launches go to the kernel on ``desc_*``, and the
+packet's acknowledge waits for ``desc_ready``.
+
+``u_egress`` writes one response per cycle into its FIFO, round robin over its three inputs, on two 32x46 register
+files (``u_rf_lo`` bits 45:0, ``u_rf_hi`` bits 91:46; write on ``mclk``, read on ``hclk``). Its inputs are ready only
+while the FIFO has room and neither domain is in reset.
+
+Memory wrappers
+---------------
+
+Each SRAM or register file is used through a wrapper (``huaraz_rf_64x64``, ``huaraz_rf_32x46``, ``huaraz_rf_128x64``,
+``huaraz_ram_64x28``, ``huaraz_ram_64x256``) that instantiates the kit macro as ``u_mem``. Register files have a
+synchronous read port (``ren_in``, ``raddr_in``, data in the next cycle) and a write port with a bit mask. The SRAMs
+have one port (``ce_in``, ``we_in``, ``addr_in``) and give read data in the next cycle. The project's own simulation
+models, with the LEF's pin names, are in ``rtl/macros``.
