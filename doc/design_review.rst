@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan of Huaraz-SCH was reviewed before design work by working concrete cases through it: area and pins against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the
+scheduler itself. Each finding below gives the case that fails, how serious it is, what the plan now does about it,
+and the testbench run, protocol model or flow step that shows the fix holds. Bench runs are named as the testbench
+names them, and the protocol models run with ``make model``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One lone request per cycle to random banks needs a table read at enqueue and a table write at grant on the
+       one-port open-row SRAM, so a channel reaches only 0.5 grants per cycle. A four-bank kernel scan from an empty
+       queue runs at half rate the same way.
+     - serious
+     - The table is only a hint and never stalls an enqueue. Live entries and a small buffer of recently emptied banks
+       are searched first, the table is written on eviction in a cycle without a lookup, lookups win the port, and a
+       known bit per bank turns a dropped or unwritten word into a closed bank.
+     - bench run workload (grant rate), bench run rows (random banks on one channel, four-bank rotation from an empty
+       queue at one grant per cycle with its row hits), model/open_row_pipeline.m
+   * - 2
+     - A masked kernel entry keeps a stale hit bit while a grant changes its bank's open row in the cycle that a
+       younger kernel entry to the same address enqueues. The younger entry copies the old row, is taken as a hit and
+       is granted first. Entries whose table read is in flight, and host and kernel enqueues of one cycle, fail alike.
+     - serious
+     - Every entry between lookup and live takes each grant to its bank, enqueues of one cycle are related to each
+       other, a pending table write is forwarded to a read of its bank, and an entry waits while an older entry of its
+       queue has the same bank and row.
+     - model/open_row_pipeline.m (no false hit, order within a source), bench run rows (the same-cycle sequence)
+   * - 3
+     - With ``host_rsp_ready`` low the 32-entry egress FIFO fills and the 33rd completion has nowhere to go. Two
+       channels completing in one cycle need two egress writes. A 129th outstanding host request of a channel would
+       reuse a live completion tag.
+     - serious
+     - Completion tags have valid/ready, egress takes one write a cycle round robin, and the outstanding-table index
+       is allocated at host enqueue, so a request without one waits in ingress.
+     - bench run backpressure (``host_rsp_ready`` low while both channels complete every cycle, one response per
+       request)
+   * - 4
+     - With a staging region asleep, ``eng_res_ready`` shows its frozen free space, the handshake completes at edge
+       k+1 and the first gated edge is k+2, so the result is lost. Kernel enqueues, descriptor writes, kernel
+       completions, a region in reset with its gate off, and a command held on its port when the queue empties fail
+       alike.
+     - serious
+     - Every ready into a gated region is ANDed, in ungated logic, with a registered bit that says the region is
+       clocked at the next edge and out of reset. A held command and an outstanding kernel request count as pending
+       work.
+     - bench run wake (each region asleep, then a transfer on each input in the first possible cycle),
+       model/message_level.m
+   * - 5
+     - A host read with tag 5 is outstanding when ``hrst_n`` pulses. The host reuses tag 5 and gets the old
+       completion as the new response.
+     - serious
+     - An ``hclk`` reset alone flushes the queued host entries and marks outstanding ones with the old epoch. Their
+       completions are dropped without a response.
+     - bench run hreset (``hrst_n`` in mid-traffic, tags reused right after it), model/message_level.m
+   * - 6
+     - With the mask at the central throttle the grant loop takes about 1,150 ps against about 885 ps. A mask
+       registered one stage after the bucket lets the last token grant twice.
+     - serious
+     - Registered eligibility updated by the one-hot grant, each channel's bucket and mask beside its arbiter, the
+       mask taken from the bucket's next value, a saturating bucket, and LVT with some SLVT in the loop.
+     - placed timing at SS, bench run throttle (minimum token rate, kernel grants never above tokens),
+       model/message_level.m
+   * - 7
+     - Far corners lie about 195 um past a central split, so gates padded at the centre give 400 to 450 ps of
+       insertion in RVT.
+     - serious
+     - Each gate sits on the trunk where it is reached at 130 to 170 ps, nearest its region and unpadded, clock cells
+       are SLVT, and the trunk runs on M7 at double width.
+     - the clock script (insertion, skew, gate arrival, port-register spread) on the first clock tree
+   * - 8
+     - Layout adds SRAM hold buffers for about 2,000 inputs, scan hold buffers, port buffers and the tree, so a size
+       set from the synthesized count places about a third larger. At low depth the ungated flops approach 10% of
+       the ``mclk`` flops.
+     - serious
+     - Cells are counted at the first synthesis and the first placement and ``QUEUE_DEPTH`` is set for the placed
+       count. SRAM clock pins hang on their registers' leaf nets, and the ungated units stay lean.
+     - the run record of the cell counts, the gated-flop share from the clock script
+   * - 9
+     - A 32-bit timestamp and a 16-bit host tag alone exceed the 46-bit payload word.
+     - serious
+     - Timestamp and host tag go into the outstanding table at host enqueue. The payload holds the completion index,
+       column, opcode and command fields.
+     - bench run fields (every field at its widest). A latency across the 32-bit timestamp wrap needs 2\ :sup:`32`
+       cycles and is not reached at the ports, so it stays a miss.
+   * - 10
+     - The first lookup of a bank that was never written returns an unknown row, and the grant becomes X.
+     - minor
+     - The known bits per bank, cleared by reset, make such a bank read as closed.
+     - the four-state reset simulation
+   * - 11
+     - A chain count fixed before the depth gives 413 flops a chain at depth 26 with 40 chains.
+     - minor
+     - The count comes from the final scan netlist, per clock domain, with at most 380 flops a chain.
+     - the scan script
+   * - 12
+     - 150 x 240 um holds the cells and macros at 51.7%, not 54%, and the enable, north, west and east budgets were
+       40 to 100 ps optimistic.
+     - minor
+     - All of them are derived again in the Huaraz-SCH block specification, sections Sizes and margins and Timing
+       budgets.
+     - placed timing at SS, the floorplan check (utilization)
+   * - 13
+     - Registers under five separately balanced trees can sit 60 ps from their mean arrival, beyond the spread
+       allowed at port registers.
+     - minor
+     - Port registers are held within 25 ps of their clock's mean arrival.
+     - the clock script (port-register spread)
+   * - 14
+     - 1,024 write-data pins on M4 alone need about 98 um of edge beside a 94 um staging block.
+     - minor
+     - The write-data pins alternate between M4 and M6.
+     - the floorplan check (pin edges and layers)
+   * - 15
+     - A burst of slow host reads drives the kernel rate to its minimum and the host then goes idle. The average gets
+       no new sample and the kernel stays throttled. With a minimum of zero, staging never drains, ``eng_res_ready``
+       stays low and the engine stops.
+     - serious
+     - The average decays while no host read is outstanding, and the rate has a floor above zero.
+     - bench run throttle (slow host burst, then host idle, kernel grant rate recovers and staging drains)
+   * - 16
+     - Each result costs a write and a read of a one-port staging buffer. A staging read in the cycle after the grant
+       leaves no time to drop the registered ``eng_res_ready``. With no rule for where a result goes, two channels
+       could read one buffer in one cycle.
+     - minor
+     - Staging buffer N serves channel N, its read comes at least two edges after the grant, and a kernel write is
+       enqueued only once staged. A buffer whose channel reads takes at most one result every two cycles.
+     - bench run filter (result rate into one channel, no result lost)
+   * - 17
+     - ``chN_cmd_ready`` arrives 550 ps into the cycle, so with one output slot a grant can only follow a seen ready
+       and grants come every other cycle.
+     - minor
+     - A two-entry output buffer for command and write data in each channel.
+     - bench run workload (grant rate), bench run backpressure (random ready, no command lost or repeated)
+   * - 18
+     - If the engine stops taking read data while staging is full, a kernel read held at the command port blocks the
+       kernel writes that would drain staging.
+     - minor
+     - The interface specification requires the engine to accept kernel read data whatever ``eng_res_ready`` says,
+       and the testbench's engine model does so.
+     - bench run backpressure (``eng_res_ready`` low with staging full while kernel reads go on)
+   * - 19
+     - Several points were left for the specification to settle, namely the two-cycle wake lead against the edge
+       that writes the entry and its first table read, a freed payload slot rewritten in the cycle its payload is
+       read, a full queue on one channel blocking the other channel at the ingress head, 256-bit descriptors in an
+       SRAM without a write mask, and precharges and refreshes that the controller starts.
+     - minor
+     - The wake lead is aligned to the enqueue edge, a slot is freed one cycle after its payload read, head blocking
+       is specified, descriptors are assembled in a register from configuration writes, and controller precharges and
+       refreshes cost only row hits, so the block needs nothing for them.
+     - bench runs wake, fields, filter and random
+
+Review of the changed architecture
+----------------------------------
+
+The changes to the architecture that followed got the same review, which found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a reset of ``mclk`` alone, completions of old channel commands could answer new host requests that
+       reuse the same outstanding indices.
+     - serious
+     - ``mrst_n`` also resets both channel controllers and the engine, so none returns a completion or a result from
+       before the reset. This is an integration requirement, stated in the interface specification.
+     - bench run mreset
+   * - 2
+     - Host entries flushed by an ``hclk`` reset never gave back their outstanding-table indices. Six resets leak
+       every index and ingress stalls.
+     - serious
+     - In the last cycle of the ``hclk``-reset indication the throttle frees every index that is allocated and not
+       issued.
+     - bench run hreset (six resets in a row)
+   * - 3
+     - One registered ``eng_res_ready`` cannot protect two staging buffers that are gated separately.
+     - serious
+     - ``eng_res_ready`` requires both staging regions and the kernel region to be clocked in the next cycle, both
+       buffers to have room, and no staging read in the next cycle. ``eng_res_valid`` wakes all three regions.
+     - bench runs wake and filter
+   * - 4
+     - A configuration response from before an ``hclk`` reset could be delivered after it.
+     - serious
+     - On the ``hclk``-reset indication, config discards reads in progress and pending responses, and the throttle
+       discards host completions waiting for egress.
+     - bench run hreset

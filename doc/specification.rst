@@ -1,0 +1,694 @@
+Huaraz-SCH block specification
+==============================
+
+Design
+------
+
+Huaraz-SCH is the request scheduler of one instance of the pooled-memory controller in a CXL memory expander. One
+instance serves two DDR5-7200 channels. The block takes CXL.mem request headers from the host on ``hclk``, sorts them
+into a host queue and a kernel queue per channel on ``mclk``, and grants one request per channel per cycle to the
+channel controllers, row hits first and then the oldest. A kernel engine walks scan and filter descriptors and adds its
+own reads to the kernel queues, and the filter results that the neighbouring engine returns are staged and written
+back through the same queues. A QoS throttle limits kernel grants from the measured host read latency. Host data never
+passes through the block. It is built in ASAP7 at 900 MHz as one flat level, ``huaraz_sch``, with 17 SRAM macros.
+
+A host read shows the main path. Say the host sends a read to a line of channel 1. The header is written into the
+ingress FIFO on ``hclk`` and read on ``mclk``, where the ingress decodes it straight from the register file output,
+takes the timestamp and allocates an outstanding-table index of channel 1. The throttle writes the timestamp and host
+tag into that index. Two cycles before the enqueue the ingress has raised the wake request of channel queue 1, so the
+queue region is clocked when the entry arrives. The entry joins the host queue with its relations to the live entries
+(older-than, same bank, same row) and the open row of its bank, and takes part in arbitration from the next cycle.
+Once granted, its payload word is read from the register file, the command is formed and it leaves on ``ch1_cmd``
+through the two-entry output buffer, with the index as its completion tag. The completion reads the outstanding table,
+gives its latency to the running average and its response to the egress FIFO, which returns it to the host on
+``hclk``.
+
+Kernel work follows a second path. A descriptor is assembled from configuration writes, committed to the descriptor
+SRAM and launched on one of four address generators. The generator issues reads into the kernel queue of each line's
+channel. For a filter descriptor the engine returns results on the north edge. Each result is registered, written into
+the staging buffer of its line's channel and, once staged, enqueued as a kernel write. When that write is granted, its
+slot is read back and the 512 bits leave on the east edge with the command.
+
+What is seen at the ports and in the registers is specified in the Huaraz-SCH interface specification. The units,
+their signals and their cycle relations are in Units and their boundaries. This page gives the clocking, the resets,
+the sizes and margins, the floorplan and the power grid.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Port
+     - Functional period
+     - Shift period
+   * - ``mclk``
+     - memory PLL (DDR5-7200 at 1:4)
+     - south edge, centre
+     - 1111.1 ps
+     - 10 ns
+   * - ``hclk``
+     - CXL controller, asynchronous to ``mclk``
+     - west edge, middle
+     - 1000 ps
+     - 10 ns
+
+There are two modes, each with its own constraints, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Use
+     - Held by case analysis
+     - Ports
+   * - ``func``
+     - normal operation, timed at SS, TT and FF
+     - ``scan_en`` = 0
+     - host, channel and engine budgets as in the integration notes, other ports 40% of the period
+   * - ``shift``
+     - scan shift at 100 MHz on both clock ports
+     - ``scan_en`` = 1, so every clock gate is on through its SE pin
+     - every port 40% of the period
+
+Both modes use 33 ps (``mclk``) and 30 ps (``hclk``) of setup uncertainty, 8 ps of hold uncertainty, 5% early and late
+derates on cells and nets, and 10% on the SRAM macros, whose views are typical only. The only paths between the clocks
+are the Gray pointers of the two FIFOs, the reset synchronizers and the cross-domain reset indications. Each is bounded
+by a maximum delay of 1.0 ns, counted without clock latency, and has no hold check. The reset ports ``mrst_n`` and
+``hrst_n`` are bounded the same way, since they are synchronized inside. There are no clock groups and no blanket false
+paths.
+
+Resets
+------
+
+``mrst_n`` and ``hrst_n`` are asynchronous at the port and go through two-flop synchronizers into registered,
+synchronous resets (``m_rst`` and ``h_rst``). Each domain also sees the other reset through a second synchronizer
+(``h_rst_m`` and ``m_rst_h``). What each reset does, and the minimum length that the ports must respect, are in the
+interface specification, section Clocks and resets. Here we derive the length that each reset needs.
+
+``mrst_n`` must clear the ``mclk`` logic, every gated region and the ``hclk`` sides of both FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time from the port
+   * - Port synchronizer, ``m_rst`` asserted
+     - 3 ``mclk`` cycles (3.3 ns)
+   * - Enable register set by ``m_rst``, first gated edge in each region
+     - 2 more ``mclk`` cycles (5.6 ns)
+   * - ``m_rst_h`` asserted, ``hclk`` sides of both FIFOs cleared
+     - 3 + 1 ``hclk`` cycles after ``m_rst`` (7.3 ns)
+   * - Cleared ingress write pointer through its two-flop synchronizer into ``mclk``
+     - 3 ``mclk`` cycles more (10.7 ns)
+
+The ingress read side must still be in reset when the cleared write pointer arrives, so ``mrst_n`` needs about
+10 ``mclk`` cycles.
+
+``hrst_n`` must clear the ``hclk`` logic and, through ``h_rst_m``, flush the host entries on ``mclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time from the port
+   * - Port synchronizer, ``h_rst`` asserted
+     - 3 ``hclk`` cycles (3.0 ns)
+   * - ``h_rst_m`` asserted, host queues drop their entries, config and throttle drop pending responses
+     - 3 ``mclk`` cycles after ``h_rst`` (6.3 ns)
+   * - Grants in formation report their index as issued
+     - within 3 ``mclk`` cycles, so ``h_rst_m`` must last at least 4 cycles before its last cycle frees the
+       allocated and unissued indices
+   * - Cleared egress write pointer through its synchronizer into ``hclk``
+     - 1 ``mclk`` and 3 ``hclk`` cycles after ``h_rst_m`` (10.4 ns)
+
+So ``hrst_n`` needs about 11 ``hclk`` cycles. The minimum in the interface specification is about three times either
+figure, which leaves margin for the synchronizer phase and for later pipeline changes without changing the interface.
+Note that ``mrst_n`` is shared with the channel controllers and the engine, so none of them can return a completion or
+a result from before the reset.
+
+Regional clock gating
+---------------------
+
+Five regions have their own gated ``mclk``: channel queue 0, channel queue 1, staging buffer 0, staging buffer 1 and
+the kernel engine. Ingress, configuration, throttle, token buckets, the ``mclk`` side of egress and the enable
+registers stay ungated. Each region has one ICG cell (``ENA`` from the enable register, ``SE`` tied to ``scan_en``),
+so in shift mode every region is clocked. The enable register is in the ungated domain, placed beside its gate, and is
+computed one cycle ahead. Its next value is the OR of the region's reset, its pending work, an incoming request and a
+hold counter that keeps the clock on for ``CONTROL.hold_cycles`` idle cycles. How readiness into a region is formed is
+in Units and their boundaries, section Regions and readiness.
+
+At least 90% of the ``mclk`` flops must sit behind a regional gate. The estimate in Sizes and margins gives 93.6% at a
+depth of 24 and 91.0% at 16, so the ungated units are kept lean (no extra header pipeline in the ingress).
+
+Clock trunk and trees
+---------------------
+
+``mclk`` enters at the centre of the south edge and is buffered onto a trunk on M7, at double width and spacing, that
+runs north through the centre of the block. The five regional gates sit on the trunk where it is reached 130 to
+170 ps after the port at SS, each at the point nearest its region and without delay padding, so that the tree below
+each gate stays short. The ungated branch leaves the trunk at the same level through a buffer whose delay matches a
+gate. Below each gate and below the ungated buffer a balanced regional tree reaches the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target at SS
+   * - Gate clock pins
+     - reached 130 to 170 ps after the port
+   * - Insertion delay, each domain
+     - at most 350 ps
+   * - Skew, each domain
+     - at most 80 ps
+   * - Port registers
+     - within 25 ps of their clock's mean arrival
+   * - Leaf latency
+     - about 330 ps (estimate)
+
+The SRAM clock pins are disconnected before the tree is built and hung on the leaf nets of the registers that drive
+their inputs afterwards. An SRAM is then clocked with its own registers rather than on a separate macro tree, which
+cuts the hold buffers on its inputs. Clock buffers and clock gates are swapped to SLVT once the tree is built. Flops
+stay RVT or LVT. ``hclk`` enters at the middle of the west edge and clocks only the FIFO sides near it through a small
+tree with the same insertion and skew limits.
+
+The enable registers are the hazard of this plan. An enable launches at leaf latency (about 330 ps) and is checked at
+its gate (about 150 ps), so it loses about 180 ps of the cycle before any derate. We therefore make the enable
+register the last stage, placed beside its gate with only a wire to the ``ENA`` pin, and give its input logic the rest
+of the cycle. Paths that start in one region and end in another, such as the enable logic, the grant loop with its
+token mask and the seven-cycle path from a host completion to the kernel mask, lose the derate along each full branch
+below the trunk split. The budgets below count it.
+
+Sizes and margins
+-----------------
+
+The figures in this section are estimates until the first synthesis and the first placement replace them, with the
+run that measured them. ``QUEUE_DEPTH`` is set from those two counts, within the accepted 16 to 32.
+
+Flops at ``QUEUE_DEPTH`` = 24, so each channel arbitrates over E = 48 entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Arithmetic
+     - Flops
+   * - Relation matrices, both channels
+     - 2 x 3 relations x 48 x 47 / 2 pairs
+     - 6,768
+   * - Entry state, both channels
+     - 2 x 48 x 66 (valid, eligible, hit, row known, bank 6, row 28, open row 28)
+     - 6,336
+   * - Output buffers, both channels
+     - 2 x 2 entries x (64 + 512)
+     - 2,304
+   * - Rest of both channel queues
+     - about 850 each, with recently emptied banks 8 x 35, known bits 64, entries in flight, free lists, command
+       formation, starvation count
+     - 1,700
+   * - Staging buffers
+     - about 300 each, with slot map 64, staged-write queue 4 x 53, counts and read control
+     - 600
+   * - Kernel engine
+     - assembly register 256, result input register 518, four generators of about 210, counters and control
+     - 1,760
+   * - Gated total
+     -
+     - 19,468
+   * - Throttle and buckets
+     - free and issued maps 4 x 128, response registers 2 x 92, latency, average and rate about 150, timestamp
+       counter 32
+     - 910
+   * - Ingress, egress, config and clocking (``mclk`` sides)
+     - head register 130, pointers and synchronizers about 60, configuration registers and response about 180,
+       enable registers, hold counters and reset synchronizers about 60
+     - 430
+   * - ``hclk`` sides of both FIFOs
+     - pointers, synchronizers and the response register
+     - 150
+   * - Total
+     -
+     - 20,958
+
+The gated share is 19,468 / (19,468 + 1,340) = 93.6%. The queue payload is not in flops. Its 2 channels x 2 queues x
+24 words x 46 bits (4,416 bits) sit in the 32x46 register files.
+
+Cells, by the same parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rule
+     - Cells
+   * - Arbitration core, both channels
+     - the 13,104 relation and entry flops, plus about 15 gates per ordered pair of entries (select, eligibility, hit
+       update and the relation writes from two enqueue sides), so 2 x 15 x 48\ :sup:`2` = 69,120
+     - 82,224
+   * - Rest of both channel queues
+     - 4,004 flops and 1.5 gates per flop
+     - 10,010
+   * - Other units
+     - 3,850 flops and 2 gates per flop (adders, priority encoders, decoders)
+     - 11,550
+   * - Synthesized
+     -
+     - 103,784
+   * - Added in layout
+     - SRAM hold buffers (about 2,000 driven SRAM inputs with 50 ps of hold), port buffers (about 2,000 signal ports),
+       clock tree (about 800), scan hold and ``scan_en`` buffers (about 1,000), timing repair (3%)
+     - 8,913
+   * - Placed
+     -
+     - 112,697
+
+By the same rules a depth of 16 gives about 59,500 synthesized and 67,000 placed cells, and 20 gives 79,500 and 87,700.
+Every depth in the accepted range is above the 50,000 placed cells of the requirements, and the arbitration core,
+which grows with the square of the depth, is most of the difference. At depth 24 the synthesized count stays within 1.5
+times the specification's planned cells.
+
+Cell area uses 0.29 um\ :sup:`2` for a DFFHQNx1 after synthesis and 0.36 um\ :sup:`2` for its scan twin SDFHx1, as
+the kit gives them, and about 0.105 um\ :sup:`2` for an average logic cell (estimate). At depth 24 that is
+20,958 x 0.29 + 82,826 x 0.105 = 14,800 um\ :sup:`2` synthesized.
+
+The macros take 9,600 um\ :sup:`2`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - fakeram7_64x256 (descriptors, staging)
+     - 33.25 x 46.8
+     - 5
+     - 7,780
+   * - fakeregfile_64x64 (ingress)
+     - 8.36 x 28.0
+     - 2
+     - 468
+   * - fakeregfile_32x46 (egress, payload)
+     - 6.08 x 16.8
+     - 6
+     - 613
+   * - fakeregfile_128x64 (timestamps)
+     - 8.36 x 33.6
+     - 2
+     - 562
+   * - fakeram7_64x28 (open rows)
+     - 14.63 x 6.0
+     - 2
+     - 176
+   * - Total
+     -
+     - 17
+     - 9,599
+
+The core is the synthesized cell area plus the macro area at 54% starting utilization, (14,800 + 9,600) / 0.54 =
+45,200 um\ :sup:`2`. At 1.6:1, long north to south, that is 168 um wide and 269 um high, with a 2.16 um margin to the
+die on each side. The floorplan step recomputes it from the synthesized netlist. Scan flops, taps, hold buffers, the
+tree and repair then raise the utilization to about 60%. At depth 16 the same rule gives 147 x 235 um.
+
+SLVT must stay under 35% of cells. Clock cells are SLVT, and the grant loop needs LVT with some SLVT. The loop's
+select and update logic is about 4 x 48 x 36 cells in each channel, 13,800 in both, so even an all-SLVT loop would
+keep the share near 13% (estimate).
+
+Timing budgets
+--------------
+
+Each budget is the time left for logic and wires at SS after the fixed terms below. The last step divides by 1.05 for
+the late derate on the data path, which leaves the nominal delay that synthesis and placement may spend. Library
+figures are from the kit's SS views at 40 ps clock slew and 3 fF load. SRAM figures rest on typical-only views, and
+clock latencies and skews on the trunk plan, so every budget is an estimate.
+
+.. list-table:: Terms
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Clock-to-Q of an LVT scan flop, SDFHx1, with 5% derate (78 x 1.05)
+     - 82
+   * - Setup of an LVT scan flop
+     - 25
+   * - Enable setup of an SLVT ICG
+     - 45
+   * - SRAM access with the 10% typical-view derate (218 x 1.1)
+     - 240
+   * - SRAM input setup with the same derate (50 x 1.1)
+     - 55
+   * - Clock derate below the split, register to register, 2 x 5% of (330 - 130)
+     - 20
+   * - Clock derate within one region, 2 x 5% of (330 - 150)
+     - 18
+   * - Skew between neighbouring registers in one placement cluster (estimate)
+     - 30
+   * - Skew between regions (the limit)
+     - 80
+   * - Port register ahead of its clock's mean arrival (the limit)
+     - 25
+   * - Early derate on a port register's clock, 5% of 330 (``mclk``) or of 150 (``hclk``, estimate)
+     - 17 or 8
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic (ps)
+     - Left (ps)
+   * - Grant loop (eligibility, select, one-hot, update, token mask beside the arbiter)
+     - 1111 - 33 - 82 - 25 - 20 - 30 = 921
+     - 877
+   * - Enable logic into the enable register (queue state and ingress occupancy from other regions)
+     - 1111 - 33 - 82 - 25 - 20 - 80 = 871
+     - 830
+   * - Enable register to gate: launch 1.05 x 330, check 0.95 x 150, 13 of common trunk credit, so 191 lost
+     - 1111 - 191 - 33 - 82 - 45 = 760
+     - 724
+   * - North input (450) to the first flop
+     - 1111 - 450 - 33 - 25 - 25 - 17 = 561
+     - 534
+   * - North input (450) into an SRAM
+     - 1111 - 450 - 33 - 55 - 25 - 17 = 531
+     - 506
+   * - West input (400) to the first flop
+     - 1000 - 400 - 30 - 25 - 25 - 8 = 512
+     - 488
+   * - West input (400) into the ingress register file
+     - 1000 - 400 - 30 - 55 - 25 - 8 = 482
+     - 459
+   * - West output (400), clock-to-Q included
+     - 1000 - 400 - 30 - 25 - 8 = 537
+     - 511
+   * - East input (550) to the first flop
+     - 1111 - 550 - 33 - 25 - 25 - 17 = 461
+     - 439
+   * - East output (550), clock-to-Q included
+     - 1111 - 550 - 33 - 25 - 17 = 486
+     - 463
+   * - SRAM read to flop in one region (open-row table, payload, descriptors)
+     - 1111 - 33 - 240 - 25 - 18 - 30 = 765
+     - 729
+   * - SRAM read to flop across regions (staging to the output buffer)
+     - 1111 - 33 - 240 - 25 - 20 - 80 = 713
+     - 679
+
+The grant loop is the tightest internal path. It needs LVT and the bucket and mask of each channel placed beside its
+arbiter. The east input leaves 439 ps, so ``chN_cmd_ready`` goes only into the output buffer pointers and the credit
+count, never into the grant. The north stream is registered in the kernel's result input register before the staging
+write, so the SRAM row of the north input is not used by the present design and stays in reserve. The seven-cycle path
+from a host completion to the kernel mask has one full cycle per stage, so each stage has the 830 ps of a path across
+regions.
+
+Idle power
+----------
+
+Idle means both clocks running and no traffic. Every region is then asleep once its hold count has run out, so the
+standard-cell power is that of the ungated logic, the trunk and leakage. The estimate is at the typical corner
+(0.7 V, 25 C), which the power check uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - mW (estimate)
+   * - Ungated ``mclk`` flops
+     - 1,340 x (0.55 fJ internal + 0.48 fF x 0.7\ :sup:`2` V\ :sup:`2`) x 0.9 GHz
+     - 0.94
+   * - Trunk, ungated branch and gates
+     - about 800 fF of clock wire and buffer input, switched every ``mclk`` cycle
+     - 0.36
+   * - ``hclk`` sides of the FIFOs and their tree
+     - 150 flops and about 60 fF of clock wire at 1 GHz
+     - 0.15
+   * - Leakage
+     - 112,700 cells, 60% RVT, 30% LVT and 10% SLVT, about 1 nW each on average
+     - 0.11
+   * - Idle
+     -
+     - 1.55
+   * - Full load
+     - clock pins of 20,958 flops 14.7, clock tree 4.6, logic at 0.1 toggles per cell per cycle 10.1, east write data
+       0.45, leakage 0.11
+     - 30.0
+
+The ratio is 1.55 / 30.0 = 5.2%, against the specification's 15%. With 35% SLVT the leakage rises to 0.30 mW and the
+ratio to 5.8%. Half the logic activity gives 6.2%. The idle run of the testbench measures the ratio.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Host traffic enters and leaves on the west, the channels are on the east, the
+engine stream comes from the north and the clock and test ports are on the south. The 512-bit staging paths run from
+north to east through the staging SRAMs, so those SRAMs sit in the north-east corner between the two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Contents
+     - Reason
+   * - North-east
+     - staging buffers, four 64x256 SRAMs as a 2 x 2 block (stage 0 above stage 1) under the ``eng_`` pins, with a
+       17 um channel to the east edge
+     - results enter from the north and leave east as write data without crossing the core
+   * - North-west
+     - descriptor SRAM in the corner, kernel engine between it and the staging block
+     - the generators read descriptors and feed results to staging
+   * - East, middle and south
+     - channel queue 0 above channel queue 1, each with its two payload register files, open-row SRAM, token bucket
+       and mask, beside its command and completion pins
+     - the grant loop and the command outputs stay local
+   * - Centre
+     - trunk, regional gates and enable registers, throttle average and rate between the two timestamp register files,
+       configuration
+     - gates reach every region on short branches, and the throttle is equally far from both channels
+   * - West
+     - ingress register files above the middle, beside the request pins, egress register files below, beside the
+       response pins, with the ``hclk`` tree between them and the edge
+     - the ``hclk`` sides stay near the ``hclk`` port
+   * - South
+     - ``mclk`` pin at the centre, resets and scan ports
+     - the trunk starts at the centre of its load
+
+Pins, by edge and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Stretch
+   * - West
+     - ``host_req_*``
+     - 130
+     - M4
+     - beside the ingress register files
+   * - West
+     - ``hclk``
+     - 1
+     - M4
+     - middle
+   * - West
+     - ``host_rsp_*``
+     - 94
+     - M4
+     - beside the egress register files
+   * - East
+     - ``ch0_wdata``, ``ch1_wdata``
+     - 2 x 512
+     - M4 and M6 in turn
+     - beside the SRAMs of stage 0 and stage 1
+   * - East
+     - ``chN_cmd*``, ``chN_cpl*``
+     - 2 x 76
+     - M4
+     - beside channel queue N
+   * - North
+     - ``eng_*``
+     - 520
+     - M5
+     - across the staging block
+   * - South
+     - ``mclk``
+     - 1
+     - M5
+     - centre
+   * - South
+     - ``mrst_n``, ``hrst_n``, ``scan_en``, ``scan_in``
+     - 3 + N
+     - M5
+     - 15% to 45% of the edge
+   * - South
+     - ``scan_out``
+     - N
+     - M5
+     - 55% to 85% of the edge
+
+The write data is the densest group. Stage 0 spans 46.8 um of the east edge, so its 512 pins, 256 on each layer, come
+every 0.18 um on each layer, which is four M4 tracks or three M6 tracks. On M4 alone they would need two tracks each
+over 49 um, more than the stretch. Signals use M1 to M7.
+
+Each SRAM has all its pins on one edge, on M4. Every SRAM is turned (R0 for pins facing west, MY for east) so that its
+pins face the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Pins face
+     - Logic on that side
+   * - Staging, low halves (bits 255:0)
+     - west
+     - kernel result register and staging control
+   * - Staging, high halves (bits 511:256)
+     - east
+     - output buffers and the write-data pins
+   * - Descriptors
+     - east
+     - kernel generators
+   * - Payload register files
+     - east
+     - command formation and command pins
+   * - Open-row SRAMs
+     - west
+     - queue logic
+   * - Timestamp register files
+     - towards each other
+     - throttle between them
+   * - Ingress and egress register files
+     - west
+     - FIFO logic and host pins
+
+Every macro has a hard halo of 1.08 um and, in front of its pin edge, a soft keep-out 4.32 um deep. The soft strip
+keeps global placement off the pins so that the SRAM hold buffers added later can be placed beside them. Channels
+between a macro and an edge or another macro are either at least 14 um wide, so that their rows get taps, or closed.
+Macros are placed on a 0.432 x 2.16 um lattice, where sites, rows and the M4 and M5 tracks meet.
+
+Power grid and feed points
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - row pitch
+   * - M5
+     - straps over the core
+     - 0.12
+     - 5.4
+   * - M5
+     - grid over each SRAM, to its supply pins
+     - 0.12
+     - 2.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps, sparse to leave room for the trunk and signals (5% of the layer)
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - straps, and the supply pins ``VDD`` and ``VSS`` of the block
+     - 1.6
+     - 21.6
+
+Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 of 0.114 um.
+
+The drop check feeds the grid at the bumps of the chip above the block. We take those bumps on a checkerboard with
+50 um between bumps of one rail and 35 um between a ``VDD`` bump and the nearest ``VSS`` bump, each landing on the
+block's M9 straps under it. In die coordinates, with the origin at the lower-left corner of the die, the feed points
+are:
+
+- ``VDD`` at (25 + 50 i, 25 + 50 j) um,
+- ``VSS`` at (50 + 50 i, 50 + 50 j) um,
+
+for whole i and j, keeping the points inside the core. Each point is moved in x to the centre line of the nearest M9
+strap of its net, which is at most 10.8 um away. On the estimated die of 172 x 273 um that gives 15 points for each
+rail. At full load with 2.5 mW in each of the 17 SRAMs the block draws about 72 mW, or 104 mA at 0.7 V, so each point
+carries about 7 mA (estimate). A single point for each bump is pessimistic against a bump pad that covers a length of
+strap, and we keep it.
+
+The static drop of each rail must stay within the specification's 2% of the supply, measured from these points to the
+cells. The chip's bumps and its grid above M9 take the rest of the chip's budget, because the drops of the levels add.
+So the 2% is the block's share, not the whole budget.
+
+Scan
+----
+
+Every flop except the first stage of a synchronizer is a scan flop (the kit's SDFH cells, swapped in after the
+floorplan) and sits on a chain. Chains are stitched by location after a first global placement, each within one clock
+domain and at most 380 flops long, which keeps them under the specification's 400.
+The gates are on in shift mode through their SE pins, and ``scan_en`` has its own buffer tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops (estimate, depth 24)
+     - Chains
+     - Flops per chain
+   * - ``mclk``, gated regions and ungated logic
+     - 20,808
+     - 55
+     - at most 379
+   * - ``hclk``
+     - 150
+     - 1
+     - 150
+
+The count N of ``scan_in`` and ``scan_out`` ports is taken from the scan netlist, 56 by this estimate, and the top
+module's ``SCAN_CHAINS`` parameter is set to it before the final synthesis.
+
+Protocol models
+---------------
+
+Two small Murphi models check the scheduling protocol at the smallest size where requests collide. ``make model``
+runs them, together with variants that each break one rule of the design and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Scope
+     - Checks
+   * - Message level
+     - one channel, two addresses, two host tags, three host and two kernel requests, queues of two, two table
+       indices, a two-entry output buffer, one token, region sleep and wake, an ``hclk`` reset alone and an ``mclk``
+       reset with the controller and engine
+     - each outstanding-table index, waiting host tag and kernel request is held exactly once, and every request is
+       answered and the block drains
+   * - Open-row pipeline
+     - one channel cycle by cycle, two banks, two rows, queues of two, one recently emptied bank, the table port with
+       its lookups, writes and forwarding
+     - no entry claims a false row hit, and every entry is granted
+
+The models leave out the second channel, latency values and the running average, configuration, and the staging
+buffers. The broken variants are a frozen ready into a sleeping region, a region that sleeps with a command held, a
+response held across an ``hclk`` reset, a mask registered one stage late, a lookup that misses a grant, a same-cycle
+pair left unrelated, a table write not forwarded, and a queue without the same-row order.
+
+Status
+------
+
+The RTL is not frozen yet. Until it is, the outline stays out of the locked limits. Every figure marked as an estimate
+on this page rests on a hand count, on the typical-only SRAM views or on the trunk plan. It is replaced by the measured
+figure, with the run that made it, as the first synthesis, placement and clock tree come in.
+
+The open points of this plan are:
+
+- The estimate puts the placed size above the 50,000 cells of the requirements at every accepted depth, so the
+  first synthesis decides ``QUEUE_DEPTH`` and whether the arbitration core needs a cheaper structure.
+- The scan port count follows the flop count, 56 at depth 24 by this estimate.
