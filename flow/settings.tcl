@@ -1,0 +1,89 @@
+# Layout settings of huaraz_sch, by stage
+
+# Design and kit
+set design huaraz_sch
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set vt_tags {R L SL}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x28}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lef_pattern $platform/lef/asap7sc7p5t_28_%s_1x_220121a.lef
+set macro_lef_pattern $platform/lef/%s.lef
+set slow_lib_pattern $platform/lib/NLDM/asap7sc7p5t_%s_%sVT_SS_*.lib*
+set macro_lib_pattern $platform/lib/NLDM/%s.lib
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set signal_layers {M2 M7}
+
+# Floorplan
+# Core area is the synthesized cell area plus the macro area over this share.
+set target_utilization 54.0
+set utilization_band {53.0 55.0}
+set aspect_ratio 1.6
+set core_margin 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# Row pieces narrower than this beside a macro would get no tap, so they are dropped.
+set row_min_width 14.0
+
+# Macros
+# Macro corners go on a 0.432 x 2.16 um lattice, where sites, rows and the M4 and M5 tracks meet.
+set macro_grid {0.432 2.16}
+set macro_halo 1.08
+set pin_keepout 4.32
+set side_channel 17.28
+set stage_clearance 8.64
+set pin_clearance 12.0
+
+# Side that each macro's pin edge faces, first match wins
+set macro_facing {
+    u_stage*/u_ram_lo/u_mem   west
+    u_stage*/u_ram_hi/u_mem   east
+    u_kernel/u_desc/u_mem     east
+    u_chq*/u_payload_*/u_mem  east
+    u_chq*/u_open_row/u_mem   west
+    u_throttle/u_table0/u_mem east
+    u_throttle/u_table1/u_mem west
+    u_ingress/u_rf_*/u_mem    west
+    u_egress/u_rf_*/u_mem     west
+}
+
+# Pins
+# Each group: ports, edge, layers in turn, and the stretch of the edge that they share.
+# A stretch is a pair of fractions of the edge, "middle", or the extent of macros given by pattern.
+set pin_groups {
+    {host_req_*                   west  {M4}    u_ingress/*}
+    {hclk                         west  {M4}    middle}
+    {host_rsp_*                   west  {M4}    u_egress/*}
+    {ch0_wdata*                   east  {M4 M6} u_stage0/*}
+    {ch1_wdata*                   east  {M4 M6} u_stage1/*}
+    {{ch0_cmd* ch0_cpl*}          east  {M4}    u_chq0/*}
+    {{ch1_cmd* ch1_cpl*}          east  {M4}    u_chq1/*}
+    {eng_*                        north {M5}    u_stage*/*}
+    {mclk                         south {M5}    middle}
+    {{mrst_n hrst_n scan_en scan_in*} south {M5} {0.15 0.45}}
+    {scan_out*                    south {M5}    {0.55 0.85}}
+}
+set pin_tolerance 2.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 21.6 2.0}
+set m8_strap {1.6 1.6 21.6 4.0}
+set m9_strap {1.6 1.6 21.6 4.0}
+set macro_strap {0.12 0.072 2.4 0.6}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_max_chain 380
+set synchronizers {u_sync_* u_*_sync}
+set scan_chain_limit 400
+set scan_place_density 0.60
+set scan_strip 4.32
+
+# Placement
+set place_density 0.62
