@@ -1,0 +1,14 @@
+# Place and route with laypnr, pictures with OpenROAD's own renderer
+PNR         ?= laypnr
+PNR_THREADS ?= 8
+OPENROAD    ?= openroad
+
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+
+export LAYOUT_THREADS := $(PNR_THREADS)
+
+# $(call run_layout,SCRIPT,LOG)
+run_layout  = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# laypnr writes no picture and OpenROAD can't read its .odb, so the picture starts from the DEF
+run_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }

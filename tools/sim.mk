@@ -1,0 +1,80 @@
+# Testbench runs in the simulator (bench) and in Verilator (bench-verilator)
+#
+# Sources, bench top and runs come from design.json, so the list of runs stands in one place. Every run gets
+# +period_ns with the first clock's period last, as sign-off gives it. Logs go to build/bench/NAME.log and
+# build/bench/verilator/NAME.log, and summary.txt beside them has each run's verdict and wall time.
+
+SIM         ?= /usr/local/bin/poppy
+VERILATOR   ?= verilator
+DESIGN_JSON ?= design.json
+BENCH_DIR   ?= build/bench
+BENCH_JOBS  ?= 4
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# File list, top, period and runs
+# The kit's cell model is added for the clock gates unless design.json already names it.
+define BENCH_LISTS
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+cells, out = sys.argv[2], sys.argv[3]
+bench = design["bench"]
+files = [os.path.expandvars(f) for f in design["files"]]
+if not any(os.path.basename(f) == os.path.basename(cells) for f in files):
+    files.append(cells)
+files += [os.path.expandvars(f) for f in bench["files"]]
+includes = (design.get("inc") or []) + (bench.get("inc") or [])
+with open(os.path.join(out, "bench.f"), "w") as handle:
+    handle.writelines("+incdir+%s\n" % os.path.expandvars(d) for d in includes)
+    handle.writelines("%s\n" % f for f in files)
+with open(os.path.join(out, "runs.txt"), "w") as handle:
+    for plusargs in bench["plusargs"]:
+        name = ",".join(word.lstrip("+") for word in plusargs.split())
+        handle.write("%s\t%s\n" % (name, plusargs))
+with open(os.path.join(out, "top.txt"), "w") as handle:
+    handle.write(bench["top"] + "\n")
+with open(os.path.join(out, "period.txt"), "w") as handle:
+    handle.write("%s\n" % design["clocks"][0]["period_ns"])
+endef
+export BENCH_LISTS
+
+# One run: its log, its verdict and its wall time. Arguments: the runs.txt line, the log folder, the command.
+# A run passes when its last line, Verilator's closing report aside, is BENCH PASS.
+define BENCH_RUN
+name=$$(printf '%s' "$$1" | cut -f1); plusargs=$$(printf '%s' "$$1" | cut -f2); folder=$$2; shift 2
+log=$$folder/$$name.log
+start=$$(date +%s.%N)
+"$$@" $$plusargs +period_ns=$$(cat $(BENCH_DIR)/period.txt) > "$$log" 2>&1 < /dev/null
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc)
+if grep -qE 'BENCH FAIL|%Error|Assertion failed' "$$log"; then verdict=FAIL
+elif [ "$$(grep -v '^- ' "$$log" | grep -v '^[[:space:]]*$$' | tail -1)" = "BENCH PASS" ]; then verdict=PASS
+else verdict=FAIL; fi
+printf '%-24s %s %6.1f s\n' "$$name" "$$verdict" "$$seconds" >> "$$folder/summary.txt"
+endef
+export BENCH_RUN
+
+.PHONY: bench bench-verilator bench-lists
+
+bench-lists:
+	@mkdir -p $(BENCH_DIR)/verilator
+	python3 -c "$$BENCH_LISTS" $(DESIGN_JSON) $(BENCH_CELLS) $(BENCH_DIR)
+
+# Every run in the simulator, BENCH_JOBS at a time
+bench: bench-lists
+	@rm -f $(BENCH_DIR)/summary.txt
+	xargs -a $(BENCH_DIR)/runs.txt -d '\n' -I{} -P $(BENCH_JOBS) sh -c "$$BENCH_RUN" _ {} $(BENCH_DIR) \
+	    $(SIM) sim -f $(BENCH_DIR)/bench.f --top $$(cat $(BENCH_DIR)/top.txt) --timescale 1ns/1ps --threads 1 \
+	    --cache $(BENCH_DIR)/cache
+	@cut -f1 $(BENCH_DIR)/runs.txt | while read -r name; do grep "^$$name " $(BENCH_DIR)/summary.txt; done
+	@! grep -q FAIL $(BENCH_DIR)/summary.txt
+
+# The same runs built with Verilator, one after another so that the times add up as sign-off counts them
+bench-verilator: bench-lists
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps -j 8 \
+	    --top-module $$(cat $(BENCH_DIR)/top.txt) -Mdir $(BENCH_DIR)/verilator/obj -f $(BENCH_DIR)/bench.f \
+	    > $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+	@rm -f $(BENCH_DIR)/verilator/summary.txt
+	xargs -a $(BENCH_DIR)/runs.txt -d '\n' -I{} -P 1 sh -c "$$BENCH_RUN" _ {} $(BENCH_DIR)/verilator \
+	    $(BENCH_DIR)/verilator/obj/V$$(cat $(BENCH_DIR)/top.txt) +verilator+quiet
+	@cat $(BENCH_DIR)/verilator/summary.txt
+	@awk '{ total += $$3 } END { printf "total %.1f s\n", total }' $(BENCH_DIR)/verilator/summary.txt
+	@! grep -q FAIL $(BENCH_DIR)/verilator/summary.txt
