@@ -12,7 +12,9 @@ export LAYOUT_DIR := $(LAYOUT)
 export NETLIST FUNC_SDC SHIFT_SDC
 
 .DEFAULT_GOAL := all
-.PHONY: all floorplan pdn scan place cts route finish gds signoff picture \
+
+.PHONY: ci
+.PHONY: all floorplan pdn scan place cts route finish gds signoff picture check-place check-place-selftest \
         check-floorplan check-floorplan-selftest FORCE
 
 all: place
@@ -50,6 +52,10 @@ pdn: $(LAYOUT)/2_pdn.odb
 scan: $(LAYOUT)/3_scan.odb
 place: $(LAYOUT)/4_place.odb
 
+# Landing check, as CI runs it
+ci:
+	scripts/ci.sh
+
 # Later stages
 cts route finish gds signoff:
 
@@ -74,6 +80,23 @@ check-floorplan-selftest:
 	        echo "$$case: fails, but not as expected"; cat $$log; exit 1; \
 	    fi; \
 	done
+
+# Constraints, macros and supplies of the placed block
+check-place: $(LAYOUT)/4_place.odb
+	$(call check_placed,$(LAYOUT)/logs/check_place.log)
+
+# The check must fail on a constraint that matches nothing and on an unplaced block
+check-place-selftest: $(LAYOUT)/4_place.odb
+	@if CHECK_FUNC_SDC=tests/cases/place_unmatched_constraint/func.sdc \
+	    $(call check_placed,$(LAYOUT)/logs/selftest_place_sdc.log) > /dev/null; \
+	    then echo "unmatched constraint: passed, but must fail"; exit 1; fi
+	@grep -q "no_such_port' not found" $(LAYOUT)/logs/selftest_place_sdc.log
+	@echo "unmatched constraint: fails as expected"
+	@if CHECK_DB=$(LAYOUT)/1_floorplan.odb \
+	    $(call check_placed,$(LAYOUT)/logs/selftest_place_db.log) > /dev/null; \
+	    then echo "unplaced block: passed, but must fail"; exit 1; fi
+	@grep -q "FAIL: placement" $(LAYOUT)/logs/selftest_place_db.log
+	@echo "unplaced block: fails as expected"
 
 picture: $(LAYOUT)/4_place.png
 

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Landing checks: function, then the flow through global placement with its checks
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+        tail -40 "build/ci/$name.log"
+    fi
+}
+
+step function signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+step place make place
+step check-place make check-place
+step check-place-selftest make check-place-selftest
+step eqcheck make eqcheck EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/eqcheck
+step early signoff run signoff/huaraz_sch.toml --early build/layout/4_place.def --out build/ci/early -j 8
+step check-floorplan make check-floorplan
+step check-floorplan-selftest make check-floorplan-selftest
+grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/early.log 2>/dev/null
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
