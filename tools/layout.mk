@@ -12,3 +12,8 @@ run_layout  = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # laypnr writes no picture and OpenROAD can't read its .odb, so the picture starts from the DEF
 run_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# $(call check_placed,LOG): the placed-design check; a constraint that matches nothing fails it as well
+check_placed = $(PNR) -exit flow/check_place.tcl > $(1) 2>&1 \
+    && ! grep -E 'not found\.|does nothing' $(1) \
+    || { grep -E 'FAIL:|not found\.|does nothing' $(1) | head -20; echo 'placed-design check failed'; false; }

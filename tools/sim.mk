@@ -1,8 +1,4 @@
-# Testbench runs in the simulator (bench) and in Verilator (bench-verilator)
-#
-# Sources, bench top and runs come from design.json, so the list of runs stands in one place. Every run gets
-# +period_ns with the first clock's period last, as sign-off gives it. Logs go to build/bench/NAME.log and
-# build/bench/verilator/NAME.log, and summary.txt beside them has each run's verdict and wall time.
+# Testbench runs in the simulator (bench) and in Verilator (bench-verilator), as design.json lists them
 
 SIM         ?= /usr/local/bin/poppy
 VERILATOR   ?= verilator
@@ -38,14 +34,15 @@ endef
 export BENCH_LISTS
 
 # One run: its log, its verdict and its wall time. Arguments: the runs.txt line, the log folder, the command.
-# A run passes when its last line, Verilator's closing report aside, is BENCH PASS.
+# A run passes when the simulator exits with 0 and the last line, Verilator's closing report aside, is BENCH PASS.
 define BENCH_RUN
 name=$$(printf '%s' "$$1" | cut -f1); plusargs=$$(printf '%s' "$$1" | cut -f2); folder=$$2; shift 2
 log=$$folder/$$name.log
 start=$$(date +%s.%N)
 "$$@" $$plusargs +period_ns=$$(cat $(BENCH_DIR)/period.txt) > "$$log" 2>&1 < /dev/null
+status=$$?
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc)
-if grep -qE 'BENCH FAIL|%Error|Assertion failed' "$$log"; then verdict=FAIL
+if [ $$status -ne 0 ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' "$$log"; then verdict=FAIL
 elif [ "$$(grep -v '^- ' "$$log" | grep -v '^[[:space:]]*$$' | tail -1)" = "BENCH PASS" ]; then verdict=PASS
 else verdict=FAIL; fi
 printf '%-24s %s %6.1f s\n' "$$name" "$$verdict" "$$seconds" >> "$$folder/summary.txt"
@@ -61,11 +58,12 @@ bench-lists:
 # Every run in the simulator, BENCH_JOBS at a time
 bench: bench-lists
 	@rm -f $(BENCH_DIR)/summary.txt
+	@touch $(BENCH_DIR)/summary.txt
 	xargs -a $(BENCH_DIR)/runs.txt -d '\n' -I{} -P $(BENCH_JOBS) sh -c "$$BENCH_RUN" _ {} $(BENCH_DIR) \
 	    $(SIM) sim -f $(BENCH_DIR)/bench.f --top $$(cat $(BENCH_DIR)/top.txt) --timescale 1ns/1ps --threads 1 \
 	    --cache $(BENCH_DIR)/cache
 	@cut -f1 $(BENCH_DIR)/runs.txt | while read -r name; do grep "^$$name " $(BENCH_DIR)/summary.txt; done
-	@! grep -q FAIL $(BENCH_DIR)/summary.txt
+	@test "$$(grep -c ' PASS ' $(BENCH_DIR)/summary.txt)" -eq "$$(wc -l < $(BENCH_DIR)/runs.txt)"
 
 # The same runs built with Verilator, one after another so that the times add up as sign-off counts them
 bench-verilator: bench-lists
@@ -73,8 +71,9 @@ bench-verilator: bench-lists
 	    --top-module $$(cat $(BENCH_DIR)/top.txt) -Mdir $(BENCH_DIR)/verilator/obj -f $(BENCH_DIR)/bench.f \
 	    > $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
 	@rm -f $(BENCH_DIR)/verilator/summary.txt
+	@touch $(BENCH_DIR)/verilator/summary.txt
 	xargs -a $(BENCH_DIR)/runs.txt -d '\n' -I{} -P 1 sh -c "$$BENCH_RUN" _ {} $(BENCH_DIR)/verilator \
 	    $(BENCH_DIR)/verilator/obj/V$$(cat $(BENCH_DIR)/top.txt) +verilator+quiet
 	@cat $(BENCH_DIR)/verilator/summary.txt
 	@awk '{ total += $$3 } END { printf "total %.1f s\n", total }' $(BENCH_DIR)/verilator/summary.txt
-	@! grep -q FAIL $(BENCH_DIR)/verilator/summary.txt
+	@test "$$(grep -c ' PASS ' $(BENCH_DIR)/verilator/summary.txt)" -eq "$$(wc -l < $(BENCH_DIR)/runs.txt)"
