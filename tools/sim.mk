@@ -5,18 +5,19 @@ VERILATOR   ?= verilator
 DESIGN_JSON ?= design.json
 BENCH_DIR   ?= build/bench
 BENCH_JOBS  ?= 4
-BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard rtl/macros/*.v)
 
 # File list, top, period and runs
-# The kit's cell model is added for the clock gates unless design.json already names it.
+# The simulation models of the clock-gate cells and the macros are added unless design.json already names them.
 define BENCH_LISTS
 import json, os, sys
 design = json.load(open(sys.argv[1]))
-cells, out = sys.argv[2], sys.argv[3]
+out = sys.argv[2]
 bench = design["bench"]
 files = [os.path.expandvars(f) for f in design["files"]]
-if not any(os.path.basename(f) == os.path.basename(cells) for f in files):
-    files.append(cells)
+for model in sys.argv[3:]:
+    if not any(os.path.basename(f) == os.path.basename(model) for f in files):
+        files.append(model)
 files += [os.path.expandvars(f) for f in bench["files"]]
 includes = (design.get("inc") or []) + (bench.get("inc") or [])
 with open(os.path.join(out, "bench.f"), "w") as handle:
@@ -53,7 +54,7 @@ export BENCH_RUN
 
 bench-lists:
 	@mkdir -p $(BENCH_DIR)/verilator
-	python3 -c "$$BENCH_LISTS" $(DESIGN_JSON) $(BENCH_CELLS) $(BENCH_DIR)
+	python3 -c "$$BENCH_LISTS" $(DESIGN_JSON) $(BENCH_DIR) $(BENCH_MODELS)
 
 # Every run in the simulator, BENCH_JOBS at a time
 bench: bench-lists
