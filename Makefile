@@ -1,12 +1,16 @@
 include tools/tools.mk
 include tools/layout.mk
+include tools/sim.mk
+include model/model.mk
 
 LAYOUT    := build/layout
+HANDOFF   := build/handoff
 NETLIST   ?= $(SYNTH_NETLIST)
 FUNC_SDC  ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SETTINGS  := flow/settings.tcl flow/helpers.tcl
 PYTHON    ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export LAYOUT_DIR := $(LAYOUT)
 export NETLIST FUNC_SDC SHIFT_SDC
@@ -14,8 +18,8 @@ export NETLIST FUNC_SDC SHIFT_SDC
 .DEFAULT_GOAL := all
 
 .PHONY: ci
-.PHONY: all floorplan pdn scan place cts route finish gds signoff picture check-place check-place-selftest \
-        check-floorplan check-floorplan-selftest FORCE
+.PHONY: all floorplan pdn scan place cts route finish gds handoff signoff picture check-place check-place-selftest \
+        check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest FORCE
 
 all: place
 
@@ -25,6 +29,9 @@ $(LAYOUT)/1_floorplan.inputs: $(NETLIST) $(SETTINGS) flow/floorplan.tcl flow/mac
 $(LAYOUT)/2_pdn.inputs: $(LAYOUT)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl tools/layout.mk
 $(LAYOUT)/3_scan.inputs: $(LAYOUT)/2_pdn.odb $(SETTINGS) flow/scan.tcl tools/layout.mk
 $(LAYOUT)/4_place.inputs: $(LAYOUT)/3_scan.odb $(SETTINGS) flow/place.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/layout.mk
+$(LAYOUT)/5_cts.inputs: $(LAYOUT)/4_place.odb $(SETTINGS) flow/cts.tcl flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/layout.mk
+$(LAYOUT)/6_route.inputs: $(LAYOUT)/5_cts.odb $(SETTINGS) flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/layout.mk
+$(LAYOUT)/7_finish.inputs: $(LAYOUT)/6_route.odb $(SETTINGS) flow/finish.tcl tools/layout.mk
 
 $(LAYOUT)/%.inputs: FORCE
 	@mkdir -p $(LAYOUT)/logs
@@ -56,8 +63,53 @@ place: $(LAYOUT)/4_place.odb
 ci:
 	scripts/ci.sh
 
-# Later stages
-cts route finish gds signoff:
+# The tree is built first, then balanced and timing repaired at both corners in a session of its own.
+$(LAYOUT)/5_cts.odb: $(LAYOUT)/5_cts.inputs
+	@rm -f $(LAYOUT)/5_cts_summary.txt
+	$(call run_layout,flow/cts.tcl,$(LAYOUT)/logs/5_1_tree.log)
+	$(call run_layout,flow/cts_repair.tcl,$(LAYOUT)/logs/5_cts.log)
+	@cat $(LAYOUT)/5_cts_summary.txt
+
+$(LAYOUT)/6_route.odb: $(LAYOUT)/6_route.inputs
+	@rm -f $(LAYOUT)/6_route_summary.txt
+	$(call run_layout,flow/route.tcl,$(LAYOUT)/logs/6_route.log)
+	@cat $(LAYOUT)/6_route_summary.txt
+
+$(LAYOUT)/final.def: $(LAYOUT)/7_finish.inputs
+	$(call run_layout,flow/finish.tcl,$(LAYOUT)/logs/7_finish.log)
+	@cat $(LAYOUT)/7_finish_summary.txt
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --views $(LAYOUT)/final_views.txt --out $@
+
+cts: $(LAYOUT)/5_cts.odb
+route: $(LAYOUT)/6_route.odb
+finish: $(LAYOUT)/final.def $(LAYOUT)/final.png
+gds: $(LAYOUT)/final.gds
+
+# Hand-off views
+# Liberty and SPEF are written one corner to a session, and the Liberty from an SDC without the board's driver,
+# which would otherwise be counted into every arc.
+$(HANDOFF)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(LAYOUT)/final.def $(HANDOFF)/views.sdc flow/views.tcl
+	VIEW=$* VIEWS_SDC=$(HANDOFF)/views.sdc HANDOFF_DIR=$(HANDOFF) \
+	    $(call run_layout,flow/views.tcl,$(LAYOUT)/logs/views_$*.log)
+
+$(HANDOFF)/$(TOP).lef: $(LAYOUT)/final.def flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call run_layout,flow/views.tcl,$(LAYOUT)/logs/views_lef.log)
+
+handoff: $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib
+	cp $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(LAYOUT)/final.v $(HANDOFF)/$(TOP).v
+	cp $(FUNC_SDC) $(HANDOFF)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/$(TOP)_shift.sdc
+	@ls -l $(HANDOFF)
+
+signoff:
 
 # Checks and pictures
 check-floorplan: $(LAYOUT)/4_place.odb
@@ -98,7 +150,31 @@ check-place-selftest: $(LAYOUT)/4_place.odb
 	@grep -q "FAIL: placement" $(LAYOUT)/logs/selftest_place_db.log
 	@echo "unplaced block: fails as expected"
 
+# Clock tree figures against the targets, on the tree or the routed block
+CLOCK_STAGE ?= 5_cts
+
+check-clocks: $(LAYOUT)/$(CLOCK_STAGE).odb
+	CLOCK_DB=$< CLOCK_REPORT=$(LAYOUT)/clock_report.txt \
+	    $(call run_layout,scripts/clock_report.tcl,$(LAYOUT)/logs/check_clocks.log)
+	@cat $(LAYOUT)/clock_report.txt
+
+# A gate band that no gate can meet must fail the check, on that line
+check-clocks-selftest: $(LAYOUT)/$(CLOCK_STAGE).odb
+	@mkdir -p $(LAYOUT)/logs
+	@log=$(LAYOUT)/logs/selftest_clocks.log; \
+	if GATE_ARRIVAL="0 1" CLOCK_DB=$< CLOCK_REPORT=$(LAYOUT)/clock_selftest.txt \
+	    $(call run_script,scripts/clock_report.tcl,$$log); then \
+	    echo "gate band 0 to 1 ps: passed, but must fail"; exit 1; \
+	elif grep -qE '^FAIL [a-z0-9]+ gate is reached at [0-9.]+ ps, outside 0 to 1 ps$$' $$log; then \
+	    echo "gate band 0 to 1 ps: fails as expected: $$(grep -m1 '^FAIL' $$log)"; \
+	else \
+	    echo "gate band 0 to 1 ps: fails, but not as expected"; tail -20 $$log; exit 1; \
+	fi
+
 picture: $(LAYOUT)/4_place.png
 
 $(LAYOUT)/4_place.png: $(LAYOUT)/4_place.odb flow/picture.tcl
 	DEF=$(LAYOUT)/4_place.def IMAGE=$@ $(call run_picture,flow/picture.tcl,$(LAYOUT)/logs/picture.log)
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ $(call run_picture,flow/picture.tcl,$(LAYOUT)/logs/final_picture.log)

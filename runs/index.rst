@@ -1,0 +1,46 @@
+Run records
+===========
+
+Each row is a run of the flow on the whole block at SS (0.63 V, 100 C) with 5% derate and the specification's
+uncertainty. WNS and TNS are for ``mclk`` in the functional mode unless a note says otherwise. Hold is at FF where the
+run reached the clock tree. Area is standard-cell area without taps. A record of each run that decided something follows
+the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01 depth 24
+     - fdb4d0e, scratch netlist
+     - placement
+     - 130,934
+     - -58.4
+     - -612
+     - not run
+     - not run
+     - not run
+     - 25,376 (synthesis)
+   * - R02 depth 16
+     - 89f78a3
+     - placement
+     - 83,674
+     - -8.6
+     - -8.6
+     - not run
+     - not run
+     - not run
+     - 19,816 (synthesis)
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_r02_queue_depth
