@@ -52,9 +52,10 @@ What a reset of one domain alone does:
        ``mrst_n``, so no completion or engine result from before the reset arrives after it (integration requirement).
    * - ``hrst_n`` alone
      - Empties both FIFOs. Host requests still queued are removed without a command, and their outstanding-table indices
-       are freed. Host requests already sent to a channel are marked with the old host epoch, and their completions are
-       dropped without a response, so that no old response answers a new request with a reused tag. Configuration reads
-       in progress and responses waiting for the egress FIFO are discarded. Kernel work goes on unchanged.
+       are freed. Host requests already sent to a channel are marked stale, and their completions are dropped without a
+       response, however many ``hrst_n`` resets pass first, so that no old response answers a new request with a reused
+       tag. Configuration reads in progress and responses waiting for the egress FIFO are discarded. Kernel work goes
+       on unchanged.
 
 Host request port (west, ``hclk``)
 ----------------------------------
@@ -186,7 +187,8 @@ Engine result port (north, ``mclk``)
 ``eng_res_valid``, ``eng_res_ready``, ``eng_res_data[511:0]`` and ``eng_res_id[5:0]`` carry one filter result. The id is
 the descriptor id of a running filter descriptor. The k-th result of a descriptor (counting from 0) is written to line
 ``result_base + k``, through the staging buffer of that line's channel, as a kernel write. A result whose id matches no
-running filter descriptor is dropped and counted in ``KERNEL_ERRORS``.
+running filter descriptor, or that comes after the descriptor's ``result count`` results, is dropped and counted in
+``KERNEL_ERRORS``.
 
 ``eng_res_ready`` is registered. It is 1 only when both staging buffers will be clocked in the next cycle, each has
 room for two more results, and neither has a staging read in the next cycle. An ``eng_res_valid`` wakes the kernel
@@ -247,13 +249,25 @@ QoS throttle
 
 The throttle measures host read latency: at a host read completion, ``latency = now - timestamp``, where the timestamp
 was taken at enqueue from a 32-bit ``mclk`` cycle counter (the difference is taken modulo 2^32, so it is right across
-the counter's wrap). A running average takes one sample per channel per cycle:
-``avg += (latency - avg) >> THROTTLE.avg_shift`` for each sample. While no host read is outstanding on either channel,
-the average decays towards zero by ``avg >> avg_shift`` every 16 cycles. The kernel token rate, in 1/256 token per
-cycle, is ``rate_max - ((avg - latency_target) << gain_shift)`` when ``avg`` exceeds the target, and ``rate_max``
-otherwise, clamped to ``[rate_min, rate_max]``. ``rate_min`` is at least 1, so the kernel is never stopped for good.
+the counter's wrap). The latency is the number of ``mclk`` cycles from the enqueue to the completion's acceptance, and
+the average takes it as at most 65535.
+
+A running average takes one sample per channel per cycle: ``avg += (latency - avg) >> THROTTLE.avg_shift`` for each
+sample. The difference is signed and the shift rounds down. Both samples of one cycle are taken against the average at
+the start of that cycle, and the result is held within 0 to 65535. While no host read is outstanding on either
+channel, the average decays towards zero by ``avg >> avg_shift``, and by at least 1, every 16 cycles. After an
+``hrst_n`` reset alone, host reads that the reset removed from the queues can still count as outstanding until the
+channel has nothing outstanding.
+
+The kernel token rate, in 1/256 token per cycle, is ``rate_max - ((avg - latency_target) << gain_shift)`` when
+``avg`` exceeds the target, and ``rate_max`` otherwise, clamped to ``[rate_min, rate_max]``. Where ``rate_min``
+exceeds ``rate_max``, the rate is ``rate_min``. ``rate_min`` is at least 1, so the kernel is never stopped for good.
 Each channel's bucket adds ``rate`` every cycle, up to ``bucket_depth`` tokens, and the channel's mask is open while it
-holds at least one token. A host completion reaches the kernel mask within 7 ``mclk`` cycles of its acceptance.
+holds at least one token.
+
+The average and the rate are registers. The sample of a completion accepted in cycle ``a`` reaches ``avg`` at edge
+``a + 4``, the rate at edge ``a + 5`` and the mask at edge ``a + 6``, so a host completion reaches the kernel mask within
+7 ``mclk`` cycles of its acceptance.
 
 Regional clock gating
 ---------------------
@@ -289,7 +303,7 @@ value for a read, kind 3 for a write. Unlisted registers read as 0 and ignore wr
      - ``THROTTLE``
      - RW
      - [9:0] ``rate_max`` (256), [19:10] ``rate_min`` (16; 0 is stored as 1), [35:20] ``latency_target`` (200),
-       [39:36] ``gain_shift`` (2), [47:40] ``bucket_depth`` (8, 0 acts as 1), [51:48] ``avg_shift`` (4)
+       [39:36] ``gain_shift`` (2), [47:40] ``bucket_depth`` (8, 0 acts as 1), [51:48] ``avg_shift`` (4, 0 acts as 1)
    * - 0x03
      - ``THROTTLE_STATUS``
      - R
@@ -309,12 +323,12 @@ value for a read, kind 3 for a write. Unlisted registers read as 0 and ignore wr
    * - 0x15
      - ``LAUNCH``
      - W
-     - [1:0] generator, [13:8] descriptor index. Starts the generator on the descriptor. A launch of a busy generator is
-       dropped and counted in ``KERNEL_ERRORS``.
+     - [1:0] generator, [13:8] descriptor index. Starts the generator on the descriptor. A launch of a busy generator,
+       or of a descriptor that another busy generator runs, is dropped and counted in ``KERNEL_ERRORS``.
    * - 0x16
      - ``KERNEL_ERRORS``
      - R
-     - [15:0] dropped launches, [31:16] dropped engine results
+     - [15:0] dropped launches, [31:16] dropped engine results (each count stops at 16'hFFFF)
    * - 0x18 to 0x1B
      - ``GEN_STATUS0`` to ``GEN_STATUS3``
      - R
@@ -348,5 +362,7 @@ Descriptor
 A running generator issues reads of lines ``base + i * stride`` for ``i`` from 0 to ``count - 1``, in order, each into the
 kernel queue of its line's channel. A generator is busy from its launch until every read has completed, and for a
 filter also until ``result count`` results have been staged and their writes completed. Its reads carry the descriptor id in their completion tag. The four generators
-share the kernel queues round robin. A result of a filter descriptor is written back as described under the engine
+share the kernel queues round robin. The counts in ``GEN_STATUS`` and ``GEN_WRITES`` restart at a launch that starts
+the generator and keep their last values after it has finished. A launch of a type 0 or 3 descriptor leaves them as they
+were. A result of a filter descriptor is written back as described under the engine
 result port.

@@ -60,26 +60,40 @@ of its channel (``index_available[c]``). It then offers ``host_enq_valid[c]`` wi
 ``host_enq_location``, ``host_enq_index = index_next[c]`` and ``host_enq_tag``. The transfer happens in a cycle in which
 ``host_enq_valid[c] & host_enq_ready[c]``. The throttle sees that same AND as ``alloc_valid[c]``. ``wake_chq[c]`` is
 raised two cycles before the head can offer a request to channel ``c``, from the register file output of the
-following request. A configuration packet is offered on ``cfg_*`` instead. At most one request leaves per cycle, in
-FIFO order.
+following request. A configuration packet is offered on ``cfg_*`` instead. Its write data (``cfg_wdata``) comes straight
+from the register file output, so no read is issued while a configuration packet is in the head or moves into it, and
+each packet costs one extra cycle. At most one request leaves per cycle, in FIFO order. The head offers nothing while
+the read side is in reset.
 
 Throttle (``u_throttle``) and buckets (``u_bucket0``, ``u_bucket1``)
 --------------------------------------------------------------------
 
-Ungated. Per channel: a 128-bit free map, a 128-bit "issued" map, and the 128x64 register file ``u_table0`` or
-``u_table1`` that holds timestamp (32), host tag (16), write (1) and epoch (1) of each outstanding index.
-``index_next[c]`` and ``index_available[c]`` are registered, and never name an index that was allocated in the cycle
-before. ``alloc_valid[c]`` allocates ``index_next[c]`` and writes its table word with the current 32-bit timestamp.
-``issued_valid[c]`` with ``issued_index[c]`` marks an index as sent to the channel.
+Ungated. Per channel: two 128-bit maps, ``used`` and ``sent``, and the 128x64 register file ``u_table0`` or
+``u_table1`` that holds timestamp (32), host tag (16) and write (1) of each outstanding index. An index is free (00),
+allocated (10), sent (11) or stale (01). ``index_next[c]`` and ``index_available[c]`` are registered, and never name an
+index that was allocated in the cycle before. ``index_next[c]`` is picked among the free indices other than the
+current one, so a freed index can be named one cycle later. ``alloc_valid[c]`` allocates ``index_next[c]`` and writes
+its table word with the current 32-bit timestamp. ``issued_valid[c]`` with ``issued_index[c]`` marks an index as sent
+to the channel. The queue reports a host command as sent before the command can leave, so no completion comes before
+its report.
 
-Completion front: one input register per channel (``chN_cpl_ready`` is registered: the register is empty or drains in
-this cycle). A kernel completion (tag bit 7) is offered to the kernel unit on ``kernel_cpl_*`` (tag bits 6:0). A host
-completion reads its table word, frees the index, computes the latency and, unless its epoch is old, offers a response
-on ``rsp_*[c]``. The epoch bit toggles when ``h_rst_m`` rises. While ``h_rst_m`` is 1 the throttle discards responses
-waiting for egress, and in the last cycle of ``h_rst_m`` it frees every index that is allocated and not issued (the
-queued host entries that the queues have flushed). The running average, the rate and its floor follow the interface
-specification. ``kernel_rate`` is registered and goes to both buckets. A bucket's ``mask_open`` is registered from the
-bucket's next value, where ``kernel_grant`` (the channel's grant this cycle went to a kernel entry) spends one token.
+Completion front: two completion slots per channel. A kernel completion (tag bit 7) waits in its slot and is offered
+to the kernel unit on ``kernel_cpl_*`` (tag bits 6:0), the older first. A host completion accepted in cycle ``a``
+reads its table word in cycle ``a+1`` and frees the index. In cycle ``a+2`` the latency is computed from the table
+word, the latency sample is registered, and the response enters a four-entry queue that offers it on ``rsp_*[c]``.
+Nothing after the acceptance waits, so the sample always reaches the bucket in time. ``chN_cpl_ready`` is registered.
+It is 1 when a slot will be free and the response queue has room for every host completion that could still reach it
+without draining. So one channel takes a completion every cycle while egress takes its responses.
+
+An ``hclk`` reset is seen as ``h_rst_m``. While it is 1 the throttle discards the responses waiting for egress and
+drops every host completion, since all of them are from before the reset. In the first cycle after it, ``used`` is
+cleared: the allocated indices are free again, because the queues have dropped their host entries, and the sent ones
+turn stale. A completion of a stale index, or one read in that first cycle, frees the index and gives no sample and no
+response. This holds however many resets pass before the completion comes.
+
+The running average, the rate and its floor follow the interface specification. ``kernel_rate`` is registered and goes
+to both buckets. A bucket's ``mask_open`` is registered from the bucket's next value, where ``kernel_grant`` (the
+channel's grant this cycle went to a kernel entry) spends one token.
 
 Channel queue (``u_chq0``, ``u_chq1``)
 --------------------------------------
@@ -108,8 +122,10 @@ Staging buffer (``u_stage0``, ``u_stage1``)
 small queue of staged writes waiting for the kernel queue. ``result_ready`` is 1 when a slot and a place in that queue
 are free, the SRAM port is free in this cycle (no ``read_valid``), and ``region_open``. A result writes its slot at the
 end of the transfer cycle, and the staged write (location of ``result_line``, descriptor, slot) is offered on
-``kwrite_*`` from the next cycle. ``room`` is registered: at least two free slots and two free places. A slot is freed
-after its staging read. ``busy`` is 1 while any slot is in use.
+``kwrite_*`` from the next cycle. ``room`` is registered from the next state, so in the cycle in which it is seen it
+means at least two free slots and two free places. A slot is freed at the end of its staging read cycle. The SRAM output
+holds the data until the next read, so the slot can be written again in the cycle after. ``busy`` is 1 while any slot
+is in use.
 
 North ready (``u_north_ready``)
 -------------------------------
@@ -124,13 +140,17 @@ Kernel engine (``u_kernel``)
 Descriptor table ``u_desc`` (64x256 SRAM), the 256-bit assembly register, four address generators, the result input
 register and the result address counters. ``desc_ready`` is the engine's readiness AND ``region_open``. ``desc_op`` is
 0 for a word write (``desc_word``), 1 for a commit and 2 for a launch, with ``desc_data`` as the configuration write
-data. ``kernel_status`` is the value of the status register ``status_index`` (combinational).
+data. ``kernel_status`` is the value of the status register ``status_index`` (combinational). A commit writes
+``u_desc`` and a launch reads it in the ``desc_*`` handshake cycle, so its one port needs no arbiter. The generator
+starts in the next cycle from the SRAM output and keeps its own copy of the fields.
 
 The result input register captures ``eng_res_data`` and ``eng_res_id`` at the end of each cycle with
 ``eng_res_taken``. In the next cycle the engine finds the running filter generator of that id, forms the line address
 ``result_base + count``, and offers it on ``result_valid[line[0]]`` with ``result_data``, ``result_line`` and
 ``result_desc``. It holds the result (``result_held``) until the stage takes it. Generators offer reads on
-``kread_valid[c]``, one per channel per cycle, round robin among generators. ``cpl_*`` take kernel completions.
+``kread_valid[c]``, one per channel per cycle, round robin among generators, through one offer register per channel
+that is refilled in the cycle it is taken. ``cpl_*`` take kernel completions, which are registered once before they are
+counted.
 ``busy`` is 1 while a generator is running, a result is held, or a request is waiting.
 
 Configuration (``u_config``) and egress (``u_egress``)
@@ -143,7 +163,8 @@ packet's acknowledge waits for ``desc_ready``.
 
 ``u_egress`` writes one response per cycle into its FIFO, round robin over its three inputs, on two 32x46 register
 files (``u_rf_lo`` bits 45:0, ``u_rf_hi`` bits 91:46; write on ``mclk``, read on ``hclk``). Its inputs are ready only
-while the FIFO has room and neither domain is in reset.
+while the FIFO has room and neither domain is in reset. The register files' output registers drive ``host_rsp_hdr``
+directly, and a new read is issued in the cycle in which the held response leaves.
 
 Memory wrappers
 ---------------
@@ -152,4 +173,7 @@ Each SRAM or register file is used through a wrapper (``huaraz_rf_64x64``, ``hua
 ``huaraz_ram_64x28``, ``huaraz_ram_64x256``) that instantiates the kit macro as ``u_mem``. Register files have a
 synchronous read port (``ren_in``, ``raddr_in``, data in the next cycle) and a write port with a bit mask. The SRAMs
 have one port (``ce_in``, ``we_in``, ``addr_in``) and give read data in the next cycle. The project's own simulation
-models, with the LEF's pin names, are in ``rtl/macros``.
+models, with the LEF's pin names, are in ``rtl/macros``. They model the signal pins only. A read output holds until the
+next read, a write with ``ce_in`` leaves the SRAM output as it was, and a register file read of a word that is written
+at the same edge returns the old word. Where the two ports have different clocks, such a read is undefined, and the
+FIFOs never make one.
