@@ -62,8 +62,9 @@ Review of the plan
      - A host read with tag 5 is outstanding when ``hrst_n`` pulses. The host reuses tag 5 and gets the old
        completion as the new response.
      - serious
-     - An ``hclk`` reset alone flushes the queued host entries and marks outstanding ones with the old epoch. Their
-       completions are dropped without a response.
+     - An ``hclk`` reset alone flushes the queued host entries and marks every outstanding index stale. Their
+       completions are dropped without a response. A one-bit epoch was first planned, and the message-level model
+       showed that two resets bring it back to the old value, so the mark is kept per index.
      - bench run hreset (``hrst_n`` in mid-traffic, tags reused right after it), model/message_level.m
    * - 6
      - With the mask at the central throttle the grant loop takes about 1,150 ps against about 885 ps. A mask

@@ -12,3 +12,4 @@ in ASAP7 at 900 MHz.
    units
    integration
    design_review
+   models

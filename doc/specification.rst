@@ -671,14 +671,16 @@ runs them, together with variants that each break one rule of the design and mus
      - each outstanding-table index, waiting host tag and kernel request is held exactly once, and every request is
        answered and the block drains
    * - Open-row pipeline
-     - one channel cycle by cycle, two banks, two rows, queues of two, one recently emptied bank, the table port with
-       its lookups, writes and forwarding
+     - one channel cycle by cycle, three banks, two rows, a host queue of one and a kernel queue of two, one recently
+       emptied bank, the table port with its lookups, writes and forwarding
      - no entry claims a false row hit, and every entry is granted
 
 The models leave out the second channel, latency values and the running average, configuration, and the staging
 buffers. The broken variants are a frozen ready into a sleeping region, a region that sleeps with a command held, a
 response held across an ``hclk`` reset, a mask registered one stage late, a lookup that misses a grant, a same-cycle
-pair left unrelated, a table write not forwarded, and a queue without the same-row order.
+pair left unrelated, a table write not forwarded, a queue without the same-row order, and a one-bit reset epoch
+that two ``hclk`` resets bring back to an old request's value. The runs, their findings and the rules that their
+writer had to decide are on the page Protocol models.
 
 Status
 ------
@@ -689,6 +691,7 @@ figure, with the run that made it, as the first synthesis, placement and clock t
 
 The open points of this plan are:
 
-- The estimate puts the placed size above the 50,000 cells of the requirements at every accepted depth, so the
-  first synthesis decides ``QUEUE_DEPTH`` and whether the arbitration core needs a cheaper structure.
-- The scan port count follows the flop count, 56 at depth 24 by this estimate.
+- The first synthesis put the block above the 50,000 cells of the requirements: 117,322 cells at depth 24 and
+  76,865 at depth 16, which placed at 83,674 (runs R01 and R02). ``QUEUE_DEPTH`` is 16, the accepted depth nearest
+  the planned size.
+- The scan port count is 48, which gives chains of at most 311 flops at depth 16 (run R02).
