@@ -171,6 +171,81 @@ check-clocks-selftest: $(LAYOUT)/$(CLOCK_STAGE).odb
 	    echo "gate band 0 to 1 ps: fails, but not as expected"; tail -20 $$log; exit 1; \
 	fi
 
+# Scan shift and four-state reset in the simulator
+.PHONY: check-scan check-scan-selftest check-reset-x check-reset-x-selftest
+
+SCAN_DIR     ?= build/scan_shift
+RESET_X_DIR  ?= build/reset_x
+CELL_MODELS   = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+MACRO_MODELS  = $(wildcard rtl/macros/*.v)
+RTL_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
+
+# The kit has simulation models for RVT only, and its other flavours have the same function.
+rvt_netlist = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# $(call expect_lines,CASE,LOG): each line of the case's expect file is an extended regular expression that the log holds
+expect_lines = while read -r line; do \
+        grep -qE "$$line" $(2) || { echo "$(1): fails, but without '$$line'"; cat $(2); exit 1; }; \
+    done < $(1)/expect
+
+# $(call scan_shift,NETLIST,CHAIN REPORT,FOLDER)
+scan_shift = mkdir -p $(3) && $(call rvt_netlist,$(1),$(3)/netlist.v) \
+    && $(PYTHON) scripts/scan_shift/scan_shift.py prepare --netlist $(3)/netlist.v --chains $(2) --out $(3) \
+    && printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(3)/netlist.v $(3)/scan_shift_size.sv \
+        scripts/scan_shift/scan_shift_tb.sv > $(3)/files.f \
+    && { $(call sim_run,$(3)/files.f,scan_shift_tb,$(3)/shift.log,+patterns=$(3)/patterns.txt); \
+        $(PYTHON) scripts/scan_shift/scan_shift.py judge --netlist $(3)/netlist.v --chains $(2) --out $(3); }
+
+check-scan: $(LAYOUT)/4_place.odb
+	@$(call scan_shift,$(LAYOUT)/4_place.v,$(LAYOUT)/scan_chains.txt,$(SCAN_DIR))
+
+# Each case edits a copy of the chain report or of the placed netlist
+check-scan-selftest: $(LAYOUT)/4_place.odb
+	@for case in tests/cases/scan_*; do \
+	    folder=$(SCAN_DIR)/selftest/$$(basename $$case); \
+	    mkdir -p $$folder; \
+	    chains=$(LAYOUT)/scan_chains.txt; \
+	    netlist=$(LAYOUT)/4_place.v; \
+	    if [ -f $$case/chains.awk ]; then \
+	        chains=$$folder/scan_chains.txt; awk -f $$case/chains.awk $(LAYOUT)/scan_chains.txt > $$chains; fi; \
+	    if [ -f $$case/netlist.sed ]; then \
+	        netlist=$$folder/placed.v; sed -f $$case/netlist.sed $(LAYOUT)/4_place.v > $$netlist; fi; \
+	    if cmp -s $$chains $(LAYOUT)/scan_chains.txt && cmp -s $$netlist $(LAYOUT)/4_place.v; then \
+	        echo "$$case: the edit changes nothing"; exit 1; fi; \
+	    log=$$folder/check.log; \
+	    if ( $(call scan_shift,$$netlist,$$chains,$$folder) ) > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    $(call expect_lines,$$case,$$log); \
+	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
+	done
+
+# $(call reset_x_rtl,RTL FILES,FOLDER): the run on the RTL, named rtl
+reset_x_rtl = mkdir -p $(2) && printf '%s\n' $(1) $(RTL_MODELS) scripts/reset_x/reset_x_tb.sv > $(2)/rtl.f \
+    && { $(call sim_run,$(2)/rtl.f,reset_x_tb,$(2)/rtl.log,); }
+
+check-reset-x: $(SYNTH_NETLIST)
+	@$(call reset_x_rtl,$(RTL_FILES),$(RESET_X_DIR))
+	@$(call rvt_netlist,$(SYNTH_NETLIST),$(RESET_X_DIR)/netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) $(RESET_X_DIR)/netlist.v \
+	    scripts/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/synth.f
+	@$(call sim_run,$(RESET_X_DIR)/synth.f,reset_x_tb,$(RESET_X_DIR)/synth.log,)
+	@$(PYTHON) scripts/reset_x/reset_x.py $(RESET_X_DIR)/rtl.log $(RESET_X_DIR)/synth.log
+
+# Each case patches a copy of the RTL
+check-reset-x-selftest:
+	@for case in tests/cases/reset_x_*; do \
+	    folder=$(RESET_X_DIR)/selftest/$$(basename $$case); \
+	    rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+	    patch -s -p1 -d $$folder < $$case/rtl.patch || { echo "$$case: the patch does not apply"; exit 1; }; \
+	    log=$$folder/check.log; \
+	    if ( $(call reset_x_rtl,$(addprefix $$folder/,$(RTL_FILES)),$$folder) \
+	        && $(PYTHON) scripts/reset_x/reset_x.py $$folder/rtl.log ) > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    $(call expect_lines,$$case,$$log); \
+	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
+	done
+
 picture: $(LAYOUT)/4_place.png
 
 $(LAYOUT)/4_place.png: $(LAYOUT)/4_place.odb flow/picture.tcl
