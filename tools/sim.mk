@@ -78,3 +78,9 @@ bench-verilator: bench-lists
 	@cat $(BENCH_DIR)/verilator/summary.txt
 	@awk '{ total += $$3 } END { printf "total %.1f s\n", total }' $(BENCH_DIR)/verilator/summary.txt
 	@test "$$(grep -c ' PASS ' $(BENCH_DIR)/verilator/summary.txt)" -eq "$$(wc -l < $(BENCH_DIR)/runs.txt)"
+
+# Short checks in the simulator, four-state from all X
+# $(call sim_run,FILE LIST,TOP,LOG,PLUSARGS): a run that stops with an error leaves its exit status as the log's
+# last line, and the check that reads the log fails on it.
+sim_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 $(4) > $(3) 2>&1 \
+    || echo "simulator exit status $$?" >> $(3)
