@@ -28,6 +28,10 @@ step eqcheck make eqcheck EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/eqch
 step early signoff run signoff/huaraz_sch.toml --early build/layout/4_place.def --out build/ci/early -j 8
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
+step check-scan make check-scan
+step check-scan-selftest make check-scan-selftest
+step check-reset-x make check-reset-x
+step check-reset-x-selftest make check-reset-x-selftest
 grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/early.log 2>/dev/null
 
 echo "ci: $passed passed, $failed failed"
