@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import os
+import subprocess
 import re
 import sys
 import tomllib
@@ -53,37 +54,29 @@ def tcl_words(text):
 
 
 def read_settings(path):
+    # The settings are Tcl, so Tcl reads them; each value comes back with its length
+    if not os.path.exists(path):
+        raise CheckError('settings file missing: ' + path)
+    script = ('source {%s}\n'
+              'foreach name [lsort [info globals]] {\n'
+              '    if {$name in {env tcl_platform errorInfo errorCode auto_path auto_index tcl_interactive'
+              ' tcl_library tcl_patchLevel tcl_version tcl_pkgPath argv argv0 argc} || ![info exists ::$name]'
+              ' || [array exists ::$name]} continue\n'
+              '    set value [set ::$name]\n'
+              '    puts -nonewline "$name [string length $value]\\n$value\\n"\n'
+              '}\n') % path
+    run = subprocess.run(['tclsh'], input=script, capture_output=True, text=True)
+    if run.returncode:
+        raise CheckError('settings not read: ' + run.stderr.strip()[:200])
     values = {}
-
-    def substitute(word):
-        def lookup(match):
-            if match.group(1):
-                if match.group(1) not in os.environ:
-                    raise CheckError('settings need environment variable ' + match.group(1))
-                return os.environ[match.group(1)]
-            if match.group(2) not in values:
-                raise CheckError('settings use $%s before it is set' % match.group(2))
-            return values[match.group(2)]
-        return re.sub(r'\$::env\((\w+)\)|\$(\w+)', lookup, word)
-
-    statement = ''
-    for line in open(path):
-        if not statement and (not line.strip() or line.lstrip().startswith('#')):
-            continue
-        statement += line
-        if statement.count('{') != statement.count('}'):
-            continue
-        match = re.fullmatch(r'\s*set\s+(\w+)\s+(.*?)\s*', statement, re.S)
-        statement = ''
-        if not match:
-            raise CheckError('settings line not understood: ' + line.strip()[:80])
-        name, value = match.groups()
-        words = tcl_words(value)
-        if len(words) != 1:
-            raise CheckError('settings value of %s is not one word' % name)
-        values[name] = words[0] if value.startswith('{') else substitute(words[0])
-    if statement:
-        raise CheckError('settings end inside a brace')
+    text = run.stdout
+    position = 0
+    while position < len(text):
+        header_end = text.index('\n', position)
+        name, length = text[position:header_end].split(' ')
+        start = header_end + 1
+        values[name] = text[start:start + int(length)]
+        position = start + int(length) + 1
     return values
 
 
