@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/power.mk
 include model/model.mk
 
 LAYOUT    := build/layout
@@ -244,6 +245,85 @@ check-reset-x-selftest:
 	        echo "$$case: passed, but must fail"; exit 1; fi; \
 	    $(call expect_lines,$$case,$$log); \
 	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
+	done
+
+# Idle power against full load, from the idle and workload runs of the testbench on the layout netlist
+.PHONY: check-power check-power-selftest check-targets check-targets-selftest
+
+POWER_DIR   ?= build/power
+POWER_LIMIT ?= 15
+BENCH_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+# Until the block is finished, the placed database stands in, with placement parasitics.
+POWER_STAGE ?= $(if $(wildcard $(LAYOUT)/final.odb),final,4_place)
+POWER_PARASITICS ?= $(if $(filter 4_place,$(POWER_STAGE)),placement,extracted)
+
+# $(call stage_goal,STAGE): the file whose rule builds that stage
+stage_goal = $(if $(filter final,$(1)),$(LAYOUT)/final.def,$(LAYOUT)/$(1).odb)
+
+check-power: $(call stage_goal,$(POWER_STAGE))
+	@$(if $(filter final,$(POWER_STAGE)),,echo "note: $(LAYOUT)/$(POWER_STAGE).odb stands in for the routed block")
+	@mkdir -p $(POWER_DIR)
+	@$(call rvt_netlist,$(LAYOUT)/$(POWER_STAGE).v,$(POWER_DIR)/netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(POWER_DIR)/netlist.v $(BENCH_FILES) scripts/power/power_top.sv \
+	    > $(POWER_DIR)/files.f
+	@rm -f $(POWER_DIR)/*.json*
+	@for run in idle workload; do \
+	    start=$$(date +%s); \
+	    $(call power_sim,$(POWER_DIR)/files.f,$$run,$(POWER_DIR)); \
+	    echo "simulation of $$run: $$(( $$(date +%s) - start )) s"; \
+	    window=$$($(PYTHON) scripts/power/power.py window $(POWER_DIR) --run $$run) || { echo "$$window"; exit 1; }; \
+	    set -- $$window; \
+	    POWER_DB=$(LAYOUT)/$(POWER_STAGE).odb POWER_PARASITICS=$(POWER_PARASITICS) POWER_FROM=$$1 POWER_TO=$$2 \
+	        POWER_ACTIVITY=$(POWER_DIR)/$$run.vcd POWER_REPORT=$(POWER_DIR)/$$run.json \
+	        $(call run_layout,scripts/power/power.tcl,$(POWER_DIR)/$${run}_power.log); \
+	done
+	@$(PYTHON) scripts/power/power.py judge $(POWER_DIR) --limit $(POWER_LIMIT) \
+	    --basis "$(LAYOUT)/$(POWER_STAGE).odb with $(POWER_PARASITICS) parasitics"
+
+# Each case replaces or removes files of a copy of the last results
+check-power-selftest:
+	@test -f $(POWER_DIR)/workload.json || { echo "no results in $(POWER_DIR): run make check-power first"; exit 1; }
+	@for case in tests/cases/power_*; do \
+	    folder=$(POWER_DIR)/selftest/$$(basename $$case); \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    cp $(POWER_DIR)/*.log $(POWER_DIR)/*.json $(POWER_DIR)/*.json.annotation $$folder/; \
+	    find $$case -maxdepth 1 -type f ! -name expect ! -name remove -exec cp {} $$folder/ \; ; \
+	    if [ -f $$case/remove ]; then (cd $$folder && rm $$(cat $(CURDIR)/$$case/remove)); fi; \
+	    log=$$folder/check.log; \
+	    if $(PYTHON) scripts/power/power.py judge $$folder --limit $(POWER_LIMIT) > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    $(call expect_lines,$$case,$$log); \
+	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
+	done
+
+# SLVT share, utilization and scan chains of the finished block
+TARGETS_DIR   ?= build/targets
+TARGETS_STAGE ?= $(if $(wildcard $(LAYOUT)/final.def),final,4_place)
+TARGETS_SLVT_LIMIT ?= 35
+
+# $(call targets,FLOORPLAN DEF,FINAL DEF,FINAL NETLIST,CHAIN REPORT)
+targets = $(PYTHON) scripts/targets.py --settings flow/settings.tcl --floorplan $(1) --final $(2) --netlist $(3) \
+    --chains $(4) --slvt-limit $(TARGETS_SLVT_LIMIT)
+
+check-targets: $(call stage_goal,$(TARGETS_STAGE))
+	@$(if $(filter final,$(TARGETS_STAGE)),,echo "note: $(LAYOUT)/$(TARGETS_STAGE).def stands in for the routed block")
+	@$(call targets,$(LAYOUT)/1_floorplan.def,$(LAYOUT)/$(TARGETS_STAGE).def,$(LAYOUT)/$(TARGETS_STAGE).v,$(LAYOUT)/scan_chains.txt)
+
+# Each case replaces one or two inputs
+check-targets-selftest: $(call stage_goal,$(TARGETS_STAGE))
+	@mkdir -p $(TARGETS_DIR)
+	@for case in tests/cases/targets_*; do \
+	    input() { if [ -f $$case/$$1 ]; then echo $$case/$$1; else echo $$2; fi; }; \
+	    floorplan=$$(input floorplan.def $(LAYOUT)/1_floorplan.def); \
+	    final=$$(input final.def $(LAYOUT)/$(TARGETS_STAGE).def); \
+	    netlist=$$(input netlist.v $(LAYOUT)/$(TARGETS_STAGE).v); \
+	    chains=$$(input scan_chains.txt $(LAYOUT)/scan_chains.txt); \
+	    log=$(TARGETS_DIR)/selftest_$$(basename $$case).log; \
+	    if $(call targets,$$floorplan,$$final,$$netlist,$$chains) > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    $(call expect_lines,$$case,$$log); \
+	    echo "$$case: fails as expected: $$(grep -m1 -f $$case/expect -E $$log)"; \
 	done
 
 picture: $(LAYOUT)/4_place.png

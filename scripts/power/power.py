@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Idle power against full load, from the testbench's idle and workload runs on the layout netlist."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+# FIGURE lines that bound each run's window
+RUNS = {'idle': ('idle_start_ns', 'idle_end_ns'), 'workload': ('load_start_ns', 'load_end_ns')}
+
+# Sign-off's power check asks the same of its workload.
+MIN_ANNOTATED = 95.0
+
+
+class CheckError(Exception):
+    pass
+
+
+def window(folder, run):
+    path = os.path.join(folder, run + '.log')
+    if not os.path.exists(path):
+        raise CheckError('%s is missing' % path)
+    lines = [line.strip() for line in open(path) if line.strip()]
+    if not lines or lines[-1] != 'BENCH PASS':
+        raise CheckError('%s does not end in BENCH PASS' % path)
+    figures = dict(re.findall(r'^FIGURE (\S+) (\S+)$', '\n'.join(lines), re.M))
+    bounds = []
+    for name in RUNS[run]:
+        if name not in figures:
+            raise CheckError('%s has no FIGURE %s' % (path, name))
+        bounds.append(float(figures[name]))
+    if bounds[1] <= bounds[0]:
+        raise CheckError('%s: the window ends before it starts' % path)
+    return bounds
+
+
+# Standard-cell power: every group but the macros and pads
+def cell_power(folder, run):
+    path = os.path.join(folder, run + '.json')
+    if not os.path.exists(path):
+        raise CheckError('%s is missing' % path)
+    try:
+        groups = {name: values['total'] for name, values in json.load(open(path)).items()}
+    except (ValueError, KeyError, AttributeError, TypeError) as error:
+        raise CheckError('%s not understood: %s' % (path, error))
+    for name in ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad', 'Total'):
+        if name not in groups:
+            raise CheckError('%s has no %s group' % (path, name))
+    return 1000.0 * (groups['Total'] - groups['Macro'] - groups['Pad']), groups
+
+
+def annotated(folder, run):
+    path = os.path.join(folder, run + '.json.annotation')
+    if not os.path.exists(path):
+        raise CheckError('%s is missing' % path)
+    counts = {}
+    for line in open(path):
+        if not line.strip():
+            continue
+        match = re.fullmatch(r'(\S+)\s+(\d+)', line.strip())
+        if not match:
+            raise CheckError('%s: line not understood: %s' % (path, line.strip()))
+        counts[match.group(1)] = int(match.group(2))
+    total = sum(counts.values())
+    if not total:
+        raise CheckError('%s counts no pins' % path)
+    return 100.0 * (total - counts.get('unannotated', 0)) / total
+
+
+def judge(folder, limit, basis):
+    print('power: %s, typical corner, macros left out' % (basis or folder))
+    figures = {}
+    for run in RUNS:
+        start, end = window(folder, run)
+        share = annotated(folder, run)
+        if share < MIN_ANNOTATED:
+            raise CheckError('%s: activity for %.1f%% of the pins, under %.0f%%' % (run, share, MIN_ANNOTATED))
+        power, groups = cell_power(folder, run)
+        figures[run] = power
+        print('%-8s %8.1f to %8.1f ns  %7.3f mW  (sequential %.3f, combinational %.3f, clock %.3f; '
+              'activity for %.1f%% of the pins)'
+              % (run, start, end, power, 1000.0 * groups['Sequential'], 1000.0 * groups['Combinational'],
+                 1000.0 * groups['Clock'], share))
+    if figures['workload'] <= 0.0:
+        raise CheckError('full-load power is %.3f mW' % figures['workload'])
+    ratio = 100.0 * figures['idle'] / figures['workload']
+    verdict = 'PASS' if ratio <= limit else 'FAIL'
+    print('%s idle power: %.3f mW idle, %.3f mW load, %.2f%% of full load, limit %.0f%%'
+          % (verdict, figures['idle'], figures['workload'], ratio, limit))
+    return verdict == 'PASS'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('command', choices=['window', 'judge'])
+    parser.add_argument('folder')
+    parser.add_argument('--run', choices=sorted(RUNS), help='window: the run whose window is printed, in ps')
+    parser.add_argument('--limit', type=float, default=15.0, help='judge: largest idle share of full load, %%')
+    parser.add_argument('--basis', default='', help='judge: the database and parasitics, as printed')
+    args = parser.parse_args()
+    try:
+        if args.command == 'window':
+            start, end = window(args.folder, args.run)
+            print('%d %d' % (round(start * 1000), round(end * 1000)))
+            return 0
+        return 0 if judge(args.folder, args.limit, args.basis) else 1
+    except (CheckError, OSError) as error:
+        print('FAIL idle power: %s' % error)
+        return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
