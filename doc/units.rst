@@ -102,18 +102,23 @@ Host and kernel queues of ``QUEUE_DEPTH`` entries, arbitration state in flops, p
 ``u_payload_kernel`` (32x46 register files, one word per entry, addressed by entry number), and the open-row table
 ``u_open_row`` (64x28 SRAM). ``host_enq_ready``, ``kread_ready`` and ``kwrite_ready`` are "has a free entry" AND
 ``region_open``. The kernel queue takes at most one entry per cycle: ``kread_ready`` is 0 while ``kwrite_valid`` is 1.
-While ``h_rst_m`` is 1 the host queue drops its entries and takes none.
+A request transferred in cycle ``k`` waits in an input register in cycle ``k+1`` and is an entry from cycle ``k+2``,
+so it can be granted in cycle ``k+2`` at the earliest. While ``h_rst_m`` is 1 the host queue drops its entries and
+the host request in its input register, and takes none. A host entry can still be granted in the first cycle of
+``h_rst_m``, and its ``issued_valid`` then comes while ``h_rst_m`` is still 1.
 
 A grant is decided in cycle ``k`` from registered eligibility and written at edge ``k+1``. ``kernel_grant`` is 1 in
 cycle ``k`` when that grant goes to a kernel entry. ``issued_valid`` and ``issued_index`` report a host grant once its
 index has been read from the payload, at most three cycles after the grant. For a granted kernel write,
 ``stage_read_soon`` is 1 in the cycle before ``stage_read_valid``, and ``stage_read_valid`` comes at least two cycles
-after the grant cycle. The staging buffer samples ``read_slot`` at the end of the ``stage_read_valid`` cycle and
+after the grant cycle. ``stage_read_soon`` can also be 1 in a cycle that no read follows, while commands wait for
+``cmd_ready``. The staging buffer samples ``read_slot`` at the end of the ``stage_read_valid`` cycle and
 ``stage_read_data`` is valid in the next cycle, until the next read.
 
 Commands leave through an output buffer in grant order. The buffer and the commands in formation together never exceed
 the credits that the grant logic counts, so the late ``cmd_ready`` is only registered into the buffer's pointers and
-never reaches the grant. ``busy`` is 1 while any entry is valid or any command is in formation or buffered.
+never reaches the grant. ``busy`` is 1 while a request is in an input register, any entry is valid, or any command
+is in formation or buffered.
 
 Staging buffer (``u_stage0``, ``u_stage1``)
 -------------------------------------------
