@@ -616,8 +616,9 @@ are:
 - ``VSS`` at (50 + 50 i, 50 + 50 j) um,
 
 for whole i and j, keeping the points inside the core. Each point is moved in x to the centre line of the nearest M9
-strap of its net, which is at most 10.8 um away. On the estimated die of 172 x 273 um that gives 15 points for each
-rail. At full load with 2.5 mW in each of the 17 SRAMs the block draws about 72 mW, or 104 mA at 0.7 V, so each point
+strap of its net, which is at most 10.8 um away, and a bump beyond the span of its net's straps is left out.
+``scripts/feed_points.py`` applies this rule to the routed DEF and gives the lines of the sign-off configuration. On
+the die of 157.2 x 248.4 um of run R03 that gives 15 points on ``VDD`` and 8 on ``VSS``. At full load with 2.5 mW in each of the 17 SRAMs the block draws about 72 mW, or 104 mA at 0.7 V, so each point
 carries about 7 mA (estimate). A single point for each bump is pessimistic against a bump pad that covers a length of
 strap, and we keep it.
 
