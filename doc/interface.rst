@@ -27,17 +27,18 @@ Clocks and resets
    * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
      - Scan chains, shifted at 10 ns on both clock ports with ``scan_en`` = 1. ``scan_out`` is 0 in the RTL.
 
-Both resets are sampled by two-flop synchronizers, so assertion and release both take effect two or three cycles of
-their own clock after the port changes. A reset must be held low for at least **32 cycles of its own clock**. This
-covers the synchronizers, the cross-domain reset indication (two cycles of the other clock), the release of the FIFOs
-on both sides, and the flush of the host entries that an ``hclk`` reset starts.
+Both resets are sampled by two-flop synchronizers and one more register, so assertion and release both take effect at
+the third rising edge of their own clock after the port changes. A reset must be held low for at least **32 cycles of
+its own clock**. This covers the synchronizers, the cross-domain reset indication (two cycles of the other clock), the
+release of the FIFOs on both sides, and the flush of the host entries that an ``hclk`` reset starts.
 
 No port accepts a transfer while the logic behind it is in reset. While either reset is asserted, and until the block
-has left reset, ``host_req_ready`` and ``host_rsp_valid`` are 0. While ``mrst_n`` is asserted, ``ch0_cmd_valid``,
-``ch1_cmd_valid``, ``ch0_cpl_ready``, ``ch1_cpl_ready`` and ``eng_res_ready`` are 0. Every ready rises by itself within
-**16 cycles** of its clock after both resets are released, and a request held valid from the first cycle after a
-reset is accepted then. ``host_req_ready`` also waits for the ``mclk`` side, because the ingress FIFO is held in reset
-while either domain is.
+has left reset, ``host_req_ready`` and ``host_rsp_valid`` are 0, for ``hrst_n`` from the edge at which its assertion
+takes effect. While ``mrst_n`` is asserted, ``ch0_cmd_valid`` and ``ch1_cmd_valid`` are 0 from the edge at which the
+assertion takes effect, and the registered ``ch0_cpl_ready``, ``ch1_cpl_ready`` and ``eng_res_ready`` from the edge
+after it. Every ready rises by itself within **16 cycles** of its clock after both resets are released, and a request
+held valid from the first cycle after a reset is accepted then. ``host_req_ready`` also waits for the ``mclk`` side,
+because the ingress FIFO is held in reset while either domain is.
 
 What a reset of one domain alone does:
 
@@ -192,12 +193,14 @@ running filter descriptor, or that comes after the descriptor's ``result count``
 
 ``eng_res_ready`` is registered. It is 1 only when both staging buffers will be clocked in the next cycle, each has
 room for two more results, and neither has a staging read in the next cycle. An ``eng_res_valid`` wakes the kernel
-region and both staging regions.
+region and both staging regions. A result is work of both staging buffers in its transfer cycle and the cycle after it,
+so the hold time shows here: after a lone result accepted in cycle ``c``, while its descriptor still runs, the last
+cycle in which ``eng_res_ready`` is 1 is ``c + CONTROL.hold_cycles + 2``.
 
 Scheduling rules
 ----------------
 
-Each channel has a host queue and a kernel queue of ``QUEUE_DEPTH`` entries each (24 in this build). In every
+Each channel has a host queue and a kernel queue of ``QUEUE_DEPTH`` entries each (16 in this build). In every
 ``mclk`` cycle each channel grants at most one entry.
 
 1. An entry is eligible if it is valid, no older valid entry of the same queue has the same bank and row, and, for a
@@ -250,7 +253,8 @@ QoS throttle
 The throttle measures host read latency: at a host read completion, ``latency = now - timestamp``, where the timestamp
 was taken at enqueue from a 32-bit ``mclk`` cycle counter (the difference is taken modulo 2^32, so it is right across
 the counter's wrap). The latency is the number of ``mclk`` cycles from the enqueue to the completion's acceptance, and
-the average takes it as at most 65535.
+the average takes it as at most 65535. Lone requests to one bank and row that differ only in when their completions are
+accepted report latencies that differ by exactly as many cycles.
 
 A running average takes one sample per channel per cycle: ``avg += (latency - avg) >> THROTTLE.avg_shift`` for each
 sample. The difference is signed and the shift rounds down. Both samples of one cycle are taken against the average at
@@ -263,7 +267,8 @@ The kernel token rate, in 1/256 token per cycle, is ``rate_max - ((avg - latency
 ``avg`` exceeds the target, and ``rate_max`` otherwise, clamped to ``[rate_min, rate_max]``. Where ``rate_min``
 exceeds ``rate_max``, the rate is ``rate_min``. ``rate_min`` is at least 1, so the kernel is never stopped for good.
 Each channel's bucket adds ``rate`` every cycle, up to ``bucket_depth`` tokens, and the channel's mask is open while it
-holds at least one token.
+holds at least one token. In a cycle with a kernel grant the token is taken before the bucket is held to its depth, so a
+rate above 256 keeps a bucket that grants every cycle full.
 
 The average and the rate are registers. The sample of a completion accepted in cycle ``a`` reaches ``avg`` at edge
 ``a + 4``, the rate at edge ``a + 5`` and the mask at edge ``a + 6``, so a host completion reaches the kernel mask within
@@ -274,9 +279,10 @@ Regional clock gating
 
 Five regions have their own gated clock: channel queue 0, channel queue 1, staging buffer 0, staging buffer 1 and the
 kernel engine. A region's clock runs while it has work, while a request for it is arriving, during ``mrst_n``, and for
-``CONTROL.hold_cycles`` cycles after its last work. Gating is invisible at the ports: a request into a sleeping region
-waits for the region's wake-up (one or two cycles) and is never lost or reordered. The ingress path raises its wake
-request two cycles before the enqueue, so a host request into a sleeping queue loses no cycle.
+``CONTROL.hold_cycles`` cycles after its last work. Apart from the timing of ``eng_res_ready``, gating is invisible at
+the ports: a request into a sleeping region waits for the region's wake-up (one or two cycles) and is never lost or
+reordered. The ingress path raises its wake request two cycles before the enqueue, so a host request into a sleeping
+queue loses no cycle.
 
 Configuration registers
 -----------------------
