@@ -39,8 +39,19 @@ the table.
      - not run
      - not run
      - 19,816 (synthesis)
+   * - R03 first sign-off
+     - 8e1e93c
+     - GDS, full sign-off
+     - 93,061
+     - +20.3
+     - 0
+     - +1.7
+     - 0 edges
+     - 0
+     - 13,144
 
 .. toctree::
    :maxdepth: 1
 
    r01_r02_queue_depth
+   r03_first_signoff
