@@ -13,25 +13,28 @@ proc read_slow_libs {} {
     }
 }
 
-# SS and FF views, and a scene for each corner of both modes
+# One corner's views, SS or FF, with the macros' typical views
 # The kit holds two releases of one FF view, and the earlier one matches the other views.
-proc read_scenes {} {
-    set views {}
-    foreach {corner pattern} [list ss $::slow_lib_pattern ff $::fast_lib_pattern] {
-        foreach tag $::vt_tags {
-            foreach group {INVBUF SIMPLE AO OA SEQ} {
-                set lib [lindex [lsort [glob [format $pattern $group $tag]]] 0]
-                read_liberty $lib
-                dict lappend views $corner $lib
-            }
+proc read_corner {corner} {
+    set pattern [dict get [list ss $::slow_lib_pattern ff $::fast_lib_pattern] $corner]
+    set files {}
+    foreach tag $::vt_tags {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            lappend files [lindex [lsort [glob [format $pattern $group $tag]]] 0]
         }
     }
     foreach master $::macro_masters {
-        set lib [format $::macro_lib_pattern $master]
-        read_liberty $lib
-        dict lappend views ss $lib
-        dict lappend views ff $lib
+        lappend files [format $::macro_lib_pattern $master]
     }
+    foreach lib $files {
+        read_liberty $lib
+    }
+    return $files
+}
+
+# SS and FF views, and a scene for each corner of both modes
+proc read_scenes {} {
+    set views [dict create ss [read_corner ss] ff [read_corner ff]]
     read_modes
     foreach mode {func shift} {
         foreach corner {ss ff} {
@@ -60,6 +63,23 @@ proc find_macros {pattern} {
     return [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $matches]
 }
 
+proc is_flop {inst} {
+    regexp {^(DFFHQN|SDFH)x} [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
 # Database queries give NULL for nothing
 proc found {object} {
     expr {$object ni {{} NULL}}
@@ -79,8 +99,8 @@ proc report_stage_timing {stage step} {
     foreach scene [get_scenes] {
         set name [get_name $scene]
         foreach side {max min} check {setup hold} {
-            puts $summary [format "%-14s %-10s %-6s WNS %8.1f ps  TNS %10.1f ps" $step $name $check \
-                [worst_negative_slack -$side -scene $name] [total_negative_slack -$side -scene $name]]
+            puts $summary [format "%-14s %-10s %-6s worst slack %8.1f ps  TNS %10.1f ps" $step $name $check \
+                [worst_slack -$side -scene $name] [total_negative_slack -$side -scene $name]]
         }
     }
     close $summary

@@ -32,13 +32,17 @@ proc up {value step} {
 }
 
 # Pins are on the left edge in the LEF, so R0 faces them west and MY east.
+# With the pin column of a west-facing macro right on a lattice point, the router found no clean way into the
+# pins of the 128x64 register file, so west-facing macros sit half an M5 pitch east of the lattice.
 proc put_macro {pattern x y} {
     set insts [find_macros $pattern]
     if {[llength $insts] != 1} {
         error "$pattern matches [llength $insts] macros"
     }
     set inst [lindex $insts 0]
-    $inst setOrient [expr {[facing $inst] eq "west" ? "R0" : "MY"}]
+    set west [expr {[facing $inst] eq "west"}]
+    $inst setOrient [expr {$west ? "R0" : "MY"}]
+    set x [expr {$x + ($west ? $::west_pin_offset : 0)}]
     $inst setLocation [dbu [expr {$::core_x + $x}]] [dbu [expr {$::core_y + $y}]]
     $inst setPlacementStatus FIRM
 }

@@ -13,7 +13,9 @@ set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density $place_density
 
 # Electrical repair
-# scan_en is held by case analysis in the functional mode, and -case_ports still gives it a buffer tree.
+# Every other port gets a buffer of its own, which sign-off asks for. scan_en is held by case analysis in the
+# functional mode, and -case_ports still gives it a buffer tree.
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

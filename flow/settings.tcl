@@ -10,6 +10,7 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lef_pattern $platform/lef/asap7sc7p5t_28_%s_1x_220121a.lef
 set macro_lef_pattern $platform/lef/%s.lef
 set slow_lib_pattern $platform/lib/NLDM/asap7sc7p5t_%s_%sVT_SS_*.lib*
+set fast_lib_pattern $platform/lib/NLDM/asap7sc7p5t_%s_%sVT_FF_*.lib*
 set macro_lib_pattern $platform/lib/NLDM/%s.lib
 set rc_script $platform/setRC.tcl
 set tracks_script $platform/openRoad/make_tracks.tcl
@@ -30,6 +31,8 @@ set row_min_width 14.0
 # Macros
 # Macro corners go on a 0.432 x 2.16 um lattice, where sites, rows and the M4 and M5 tracks meet.
 set macro_grid {0.432 2.16}
+# West-facing macros sit this far east of the lattice; see put_macro.
+set west_pin_offset 0.024
 set macro_halo 1.08
 set pin_keepout 4.32
 set side_channel 17.28
@@ -87,3 +90,53 @@ set scan_strip 4.32
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# The trunk runs north from the mclk pin on wide M7. Its last stage drives the stretch
+# given as fractions of the core height, and each regional gate sits on that stretch at the point nearest its
+# region. The stage count sets the arrival at the gates, 130 to 170 ps after the port at SS.
+set trunk_layer M7
+# M7 takes only the widths of its width table, which has no 0.064, so the trunk takes the next one up and the
+# spacing that wide M7 needs (um).
+set trunk_width 0.16
+set trunk_spacing 0.072
+set trunk_stages 8
+set trunk_stretch {0.36 0.68}
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set gate_clearance 1.08
+# The ungated branch leaves the trunk through a buffer of about the gates' own delay at SS.
+set ungated_buffer BUFx4_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+    BUFx24_ASAP7_75t_R}
+set clock_layers {M6 M7}
+set clock_max_skew 40
+# Regional trees that end early are delayed at the root one buffer at a time, until their mean arrival is within
+# the tolerance of the mean over all mclk registers (ps).
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_tolerance 6.0
+set clock_vt SL
+set sram_leaf_buffer BUFx24_ASAP7_75t_SL
+# A leaf that clocks an SRAM already counts as this much further away for the next one (um).
+set shared_leaf_penalty 40.0
+set setup_margin 10
+set hold_margin 5
+# Percent of each slew limit kept in hand, since sign-off extracts afresh
+set slew_margin 10
+set sram_clock_pins {clk wclk rclk}
+
+# Targets of the clock check (ps, %)
+set gate_arrival {130 170}
+set insertion_limit 350
+set skew_limit 80
+set port_spread_limit 25
+set gated_share_floor 90
+
+# Finishing
+# Plain fillers of every Vt, since each row segment takes the implant of its neighbours. Decaps added after
+# routing could break the spacing to wires already there, so none are used.
+set fill_cells {}
+foreach tag $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set layer_tech $platform/KLayout/asap7.lyt
+set cell_gds_pattern $platform/gds/asap7sc7p5t_28_%s_220121a.gds

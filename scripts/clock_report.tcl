@@ -1,0 +1,206 @@
+# Clock tree figures at SS against the specification's targets
+
+source flow/settings.tcl
+source flow/helpers.tcl
+
+# A target given in the environment replaces the setting, e.g. GATE_ARRIVAL="0 1"
+foreach name {gate_arrival insertion_limit skew_limit port_spread_limit gated_share_floor} {
+    set variable [string toupper $name]
+    if {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+    }
+}
+
+read_db $::env(CLOCK_DB)
+read_slow_libs
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $rc_script
+if {[design_is_routed]} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    set_wire_rc -clock -layers $clock_layers
+    estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+}
+
+# Midway between early and late, so that the 5% derates cancel
+proc arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($late + $early) / 2}
+}
+
+proc instance_of {pin} {
+    $::block findInst [get_full_name [get_cells -of_objects $pin]]
+}
+
+proc is_clock_cell {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [string match ICG* [$master getName]]}
+}
+
+# Gate or port that a register's clock comes through
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[found $net]} {
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
+        set source [driver $net]
+        if {![found $source]} {
+            break
+        }
+        set source [$source getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            return [plain_name $source]
+        }
+        if {![is_repeater $source]} {
+            break
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    error "no clock source found for [plain_name $inst]"
+}
+
+set farthest_port {}
+
+# Register clock pins and arrivals by domain
+set registers {}
+foreach clock {mclk hclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [instance_of $pin]
+        if {[is_clock_cell $inst]} {
+            continue
+        }
+        dict set registers $clock [get_full_name $pin] [arrival $pin]
+    }
+}
+
+# Registers on the paths of the interface ports
+# scan_en is held by case analysis and the reset ports are bounded without clock latency, so they are left out.
+set port_registers {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {mclk hclk scan_en mrst_n hrst_n}} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -flat -endpoints_only]
+    } else {
+        set pins [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach cell [get_cells -of_objects $pins] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![found $inst] || [is_clock_cell $inst] || ![found [$inst findITerm CLK]]} {
+            continue
+        }
+        dict set port_registers "[get_full_name $cell]/CLK" 1
+    }
+}
+
+set report [open $::env(CLOCK_REPORT) w]
+proc say {text} {
+    puts $::report $text
+    puts $text
+}
+
+say "Clock tree of $::env(CLOCK_DB) at SS, midway between early and late arrival (ps)"
+say ""
+say [format "%-6s %9s %10s %9s %6s %7s %15s %12s" domain registers insertion earliest skew mean "port registers" "port spread"]
+dict for {clock pins} $registers {
+    set times [dict values $pins]
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread 0.0
+    set farthest {}
+    set count 0
+    dict for {pin time} $pins {
+        if {[dict exists $port_registers $pin]} {
+            if {abs($time - $mean) >= $spread} {
+                set spread [expr {abs($time - $mean)}]
+                set farthest $pin
+            }
+            incr count
+        }
+    }
+    dict set farthest_port $clock $farthest
+    say [format "%-6s %9d %10.1f %9.1f %6.1f %7.1f %15d %12.1f" $clock [llength $times] $latest $earliest \
+        [expr {$latest - $earliest}] $mean $count $spread]
+    if {$latest > $insertion_limit} {
+        fail "$clock insertion [format %.1f $latest] ps is over $insertion_limit ps"
+    }
+    if {$latest - $earliest > $skew_limit} {
+        fail "$clock skew [format %.1f [expr {$latest - $earliest}]] ps is over $skew_limit ps"
+    }
+    if {$spread > $port_spread_limit} {
+        fail "$clock port registers lie up to [format %.1f $spread] ps from the mean, over $port_spread_limit ps"
+    }
+    if {!$count} {
+        fail "$clock has no port registers"
+    }
+}
+
+say ""
+dict for {clock pin} $farthest_port {
+    if {$pin ne {}} {
+        say [format "farthest %s port register: %s at %.1f ps" $clock $pin [dict get $registers $clock $pin]]
+    }
+}
+
+say ""
+say [format "%-8s %8s" gate arrival]
+lassign $gate_arrival earliest latest
+set gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clocking/u_gate_(\w+)/u_cell$} [plain_name $inst] -> region]} {
+        continue
+    }
+    set time [arrival [get_pins "[$inst getName]/CLK"]]
+    say [format "%-8s %8.1f" $region $time]
+    if {$time < $earliest || $time > $latest} {
+        fail "$region gate is reached at [format %.1f $time] ps, outside $earliest to $latest ps"
+    }
+    incr gates
+}
+if {$gates != 5} {
+    fail "found $gates regional gates, not five"
+}
+
+# Share of mclk flops behind a regional gate
+set gated 0
+set flops 0
+foreach pin [dict keys [dict get $registers mclk]] {
+    set inst [$block findInst [file dirname $pin]]
+    incr flops
+    if {[clock_source $inst] ne "port"} {
+        incr gated
+    }
+}
+set share [expr {100.0 * $gated / $flops}]
+say ""
+say [format "mclk flops behind a regional gate: %d of %d (%.1f%%)" $gated $flops $share]
+if {$share < $gated_share_floor} {
+    fail "[format %.1f $share]% of mclk flops are gated, under $gated_share_floor%"
+}
+
+say ""
+foreach text $failures {
+    say "FAIL $text"
+}
+if {[llength $failures]} {
+    close $report
+    exit 1
+}
+say "PASS every clock target"
+close $report
