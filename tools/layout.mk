@@ -7,7 +7,8 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 export LAYOUT_THREADS := $(PNR_THREADS)
 
-# $(call run_layout,SCRIPT,LOG)
+# $(call run_layout,SCRIPT,LOG) stops make on a failure; run_script only gives the exit status
+run_script  = $(PNR) -exit $(1) > $(2) 2>&1
 run_layout  = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # laypnr writes no picture and OpenROAD can't read its .odb, so the picture starts from the DEF
