@@ -686,7 +686,8 @@ writer had to decide are on the page Protocol models.
 Status
 ------
 
-The RTL is not frozen yet. Until it is, the outline stays out of the locked limits. Every figure marked as an estimate
+The RTL is frozen at commit a2f0137. The first full sign-off (run R03) called for no RTL change: its misses are all
+in the layout flow. A later RTL change needs a reason from a report, a review or a failing test. Every figure marked as an estimate
 on this page rests on a hand count, on the typical-only SRAM views or on the trunk plan. It is replaced by the measured
 figure, with the run that made it, as the first synthesis, placement and clock tree come in.
 

@@ -20,7 +20,7 @@ step() {
     fi
 }
 
-step function signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+step function signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
 step place make place
 step check-place make check-place
 step check-place-selftest make check-place-selftest
