@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -110,7 +112,13 @@ handoff: $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HA
 	cp $(SHIFT_SDC) $(HANDOFF)/$(TOP)_shift.sdc
 	@ls -l $(HANDOFF)
 
-signoff:
+# Every result from a clean checkout, the full sign-off and the project's own checks
+# The own checks run even when sign-off fails, and the target fails if either did.
+signoff: $(LAYOUT)/final.gds handoff
+	@mkdir -p build/signoff
+	@signoff run signoff/huaraz_sch.toml -j 4 | tee build/signoff/huaraz_sch.log; verdict=$${PIPESTATUS[0]}; \
+	    $(MAKE) -k check-clocks check-scan check-reset-x check-power check-targets check-floorplan; own=$$?; \
+	    echo "sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
 
 # Checks and pictures
 check-floorplan: $(LAYOUT)/4_place.odb
