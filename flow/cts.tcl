@@ -106,7 +106,7 @@ foreach inst [find_macros *] {
         if {![llength $registers]} {
             error "no register of [$net getName] feeds [plain_name $inst]"
         }
-        lappend sram_pins [list $iterm $registers]
+        lappend sram_pins [list $iterm $registers [$net getName]]
         disconnect_pin [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
     }
 }
@@ -241,30 +241,59 @@ foreach port_name {mclk hclk} {
 puts "cts: $swapped clock cells swapped to $clock_vt"
 
 # SRAM clock pins onto their registers' leaf nets
-# An SRAM clock pin loads a leaf net as much as 25 flops, so each leaf takes one SRAM pin where it can,
-# and its buffer takes the largest size.
+# An SRAM clock pin loads a leaf net as much as 25 flops, so each leaf takes one SRAM pin at most and its buffer
+# takes the largest size. Where no free leaf of the SRAM's own registers lies within reach of the pin, the
+# nearest free leaf of the same tree takes it.
 proc distance {iterm inst} {
     set box [$iterm getBBox]
     lassign [$inst getLocation] x y
     expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
-set hung {}
-foreach entry $sram_pins {
-    lassign $entry iterm registers
+
+proc leaves {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[is_flop $inst]} {
+            dict set found $net 1
+        } elseif {[is_repeater $inst]} {
+            set found [dict merge $found [leaves [[$inst findITerm Y] getNet]]]
+        }
+    }
+    return $found
+}
+
+proc nearest_free {iterm nets {reach {}}} {
     set nearest {}
-    foreach flop $registers {
-        set leaf [[$flop findITerm CLK] getNet]
+    foreach leaf $nets {
+        if {[dict exists $::hung $leaf]} {
+            continue
+        }
         set length [distance $iterm [[driver $leaf] getInst]]
-        if {[dict exists $hung $leaf]} {
-            set length [expr {$length + [dbu $shared_leaf_penalty]}]
+        if {$reach ne {} && $length > [dbu $reach]} {
+            continue
         }
         if {$nearest eq {} || $length < [lindex $nearest 1]} {
             set nearest [list $leaf $length]
         }
     }
-    set leaf [lindex $nearest 0]
+    lindex $nearest 0
+}
+
+set hung {}
+foreach entry $sram_pins {
+    lassign $entry iterm registers root
+    set leaf [nearest_free $iterm [lsort -unique [lmap flop $registers {[$flop findITerm CLK] getNet}]] \
+        $sram_leaf_reach]
+    if {$leaf eq {}} {
+        set root [expr {$root eq "mclk" ? "mclk_ungated" : $root}]
+        set leaf [nearest_free $iterm [dict keys [leaves [$block findNet $root]]]]
+    }
     connect_pin [$leaf getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    dict incr hung $leaf
+    dict set hung $leaf 1
     set buffer [[driver $leaf] getInst]
     replace_cell [$buffer getName] $sram_leaf_buffer
     puts [format "cts: %s/%s on %s, %.1f um from its leaf buffer" [plain_name [$iterm getInst]] \

@@ -116,8 +116,7 @@ set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_tolerance 6.0
 set clock_vt SL
 set sram_leaf_buffer BUFx24_ASAP7_75t_SL
-# A leaf that clocks an SRAM already counts as this much further away for the next one (um).
-set shared_leaf_penalty 40.0
+set sram_leaf_reach 30.0
 set setup_margin 10
 set hold_margin 5
 # Percent of each slew limit kept in hand, since sign-off extracts afresh
