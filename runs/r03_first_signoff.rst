@@ -67,3 +67,9 @@ The diagnosis of each:
 Static IR drop and power are
 therefore not yet measured by sign-off. The project's own power check gave an idle share of 9.6% on this layout
 (3.24 mW idle against 33.77 mW at load, standard cells, TT, extracted parasitics).
+
+After R03 the flow gained port buffers in the place stage, slew and hold repair after routing, root balancing of the
+regional trees and one SRAM clock pin per leaf. On that layout (94,662 cells) a sign-off run of slack, electrical and
+clocks alone passed every item: setup +44 ps and hold +8.2 ps over all modes and corners, mclk insertion 308.2 ps and
+skew 25.7 ps, gates at 139.0 to 141.9 ps. The electrical and clocks rows were taken off the pending list. Parasitics,
+power and IR drop were not run on it, and a full run of that layout is the next step.
