@@ -114,10 +114,13 @@ handoff: $(LAYOUT)/final.gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HA
 
 # Every result from a clean checkout, the full sign-off and the project's own checks
 # The own checks run even when sign-off fails, and the target fails if either did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. The own checks read the finished block.
+SIGNOFF_ARGS ?=
 signoff: $(LAYOUT)/final.gds handoff
 	@mkdir -p build/signoff
-	@signoff run signoff/huaraz_sch.toml -j 4 | tee build/signoff/huaraz_sch.log; verdict=$${PIPESTATUS[0]}; \
-	    $(MAKE) -k check-clocks check-scan check-reset-x check-power check-targets check-floorplan; own=$$?; \
+	@signoff run signoff/huaraz_sch.toml -j 4 $(SIGNOFF_ARGS) | tee build/signoff/huaraz_sch.log; verdict=$${PIPESTATUS[0]}; \
+	    $(MAKE) -k CLOCK_STAGE=final POWER_STAGE=final TARGETS_STAGE=final \
+	        check-clocks check-scan check-reset-x check-power check-targets check-floorplan; own=$$?; \
 	    echo "sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
 
 # Checks and pictures

@@ -216,11 +216,13 @@ dict for {clock members} $domains {
         set tied [$output getNet]
         $output disconnect
         remove_dead_driver $tied
-        set driver [odb::dbInst_create $block $buffer "scan_out_buffer\[$port\]"]
+        # Plain names: a bracket in an instance name reads as a bus bit in the
+        # extracted parasitics, and the buffer's pins are then not found there.
+        set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$port"]
         [$driver findITerm A] connect $net
         set name "scan_out\[$port\]"
         if {[found [$block findNet $name]]} {
-            append name _scan
+            set name "scan_out_net_$port"
         }
         set out [odb::dbNet_create $block $name]
         [$driver findITerm Y] connect $out
