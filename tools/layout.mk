@@ -6,6 +6,8 @@ OPENROAD    ?= openroad
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 export LAYOUT_THREADS := $(PNR_THREADS)
+# The tool's own steps, which flow/helpers.tcl sources for every layout script
+export LAYOUT_STEPS := tools/layout_steps.tcl
 
 # $(call run_layout,SCRIPT,LOG) stops make on a failure; run_script only gives the exit status
 run_script  = $(PNR) -exit $(1) > $(2) 2>&1

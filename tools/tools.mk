@@ -19,7 +19,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth eqcheck
+.PHONY: FORCE synth equivalence
 FORCE:
 
 # Synthesis
@@ -48,13 +48,13 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 # Where the reference holds x (a read past the end of an array, say), golden_x turns to dont_care, so that any
 # value of the netlist passes there; the findings file names each such place.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_DIR     ?= build/eqcheck
+EQ_DIR     ?= build/equivalence
 EQ_GOLDEN_X ?= auto
 EQ_WALL_S  ?= 3600
 EQ_JOB     := $(EQ_DIR)/job.yaml
 EQ_HERE    := $(patsubst build/%,%,$(EQ_DIR))
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/inputs.md5: $(EQ_NETLIST) FORCE
 	$(call update_stamp,$@,$(EQ_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_DIR)/liberty.txt tools/tools.mk,$(shell $(EQ) --version) $(EQ_GOLDEN_X) $(EQ_WALL_S))
