@@ -203,11 +203,11 @@ create_ndr -name clock_trunk -width [list $trunk_layer $trunk_width] -spacing [l
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $trunk_layer [get_nets [lmap net $trunk_nets {$net getName}]]
+keep_on_layer $trunk_layer [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # Regional trees, the ungated tree and the hclk tree
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_trees $tap_nets $clock_buffers $clock_max_skew
 report_cts -out_file $::env(LAYOUT_DIR)/5_cts_tree.rpt
 
 # SLVT clock cells

@@ -72,17 +72,17 @@ dict for {name entry} $means {
     set start $mean
     while {$target - $mean > $balance_tolerance} {
         lassign [[$root getInst] getLocation] x y
-        begin_trial
+        begin_try
         set inst [insert_buffer -buffer_cell $balance_buffer -net [[$root getNet] getName] \
             -buffer_name ${name}_balance -net_name ${name}_balance -location [list [microns $x] [microns $y]]]
         detailed_placement
         estimate_parasitics -placement
         set later [mean_arrival $flops]
         if {abs($target - $later) >= $target - $mean} {
-            end_trial -undo
+            end_try 0
             break
         }
-        end_trial -keep
+        end_try 1
         lappend balance_cells [$block findInst [get_full_name $inst]]
         set mean $later
     }

@@ -111,3 +111,11 @@ proc write_stage {name} {
     write_def $::env(LAYOUT_DIR)/$name.def
     write_verilog $::env(LAYOUT_DIR)/$name.v
 }
+
+# The place-and-route tool's own steps (keep_on_layer, begin_try, end_try, build_clock_trees,
+# repair_design_with_case_ports, extract_for_timing, repair_routed, read_net_activity) are kept with the tool's
+# other files, and make names them in LAYOUT_STEPS.
+if {![info exists ::env(LAYOUT_STEPS)]} {
+    error "LAYOUT_STEPS is not set: run the layout scripts through make"
+}
+source $::env(LAYOUT_STEPS)

@@ -17,7 +17,7 @@ global_placement -timing_driven -density $place_density
 # functional mode, and -case_ports still gives it a buffer tree.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 check_placement
 

@@ -42,15 +42,13 @@ detailed_route -output_drc $::env(LAYOUT_DIR)/6_route_drc.rpt -bottom_routing_la
 # Timing on extracted wires
 # The repair extracts, mends hold and setup, routes what it changed and takes back rounds that lose. Extraction
 # drops the router's metal patches, so the route is mended again before it is written.
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+set rules $platform/rcx_patterns.rules
+extract_for_timing $rules
 report_stage_timing 6_route routed
-repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
-    -design_args [list -slew_margin $slew_margin]
-set violations [finish_route]
+set violations [repair_routed $rules $setup_margin $hold_margin $slew_margin]
 write_stage 6_route
 
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $rules
 report_stage_timing 6_route repaired
 
 set summary [open $::env(LAYOUT_DIR)/6_route_summary.txt a]

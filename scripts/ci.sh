@@ -24,7 +24,7 @@ step function signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutan
 step place make place
 step check-place make check-place
 step check-place-selftest make check-place-selftest
-step eqcheck make eqcheck EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/eqcheck
+step equivalence make equivalence EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/equivalence
 step early signoff run signoff/huaraz_sch.toml --early build/layout/4_place.def --out build/ci/early -j 8
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $rc_script
 if {[design_is_routed]} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
 } else {
     set_wire_rc -clock -layers $clock_layers
     estimate_parasitics -placement

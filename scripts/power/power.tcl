@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/helpers.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
 read_db $::env(POWER_DB)
@@ -49,7 +50,6 @@ switch $::env(POWER_PARASITICS) {
 
 # Activity of the run's window
 # The dump holds the block's nets and no cell pins, so each net's activity is given to the pins on it.
-read_vcd -nets -scope power_top/bench/dut -begin_time $::env(POWER_FROM) -end_time $::env(POWER_TO) \
-    $::env(POWER_ACTIVITY)
+read_net_activity $::env(POWER_ACTIVITY) power_top/bench/dut $::env(POWER_FROM) $::env(POWER_TO)
 report_activity_annotation > $::env(POWER_REPORT).annotation
 report_power -digits 4 -format json > $::env(POWER_REPORT)
