@@ -591,36 +591,54 @@ Power grid and feed points
    * - M5
      - grid over each SRAM, to its supply pins
      - 0.12
-     - 2.4
+     - 1.2
    * - M6
      - straps
      - 0.288
      - 5.4
+   * - M6
+     - grid over each SRAM
+     - 0.288
+     - 2.7
    * - M7
      - straps, sparse to leave room for the trunk and signals (5% of the layer)
      - 0.544
      - 21.6
+   * - M7
+     - grid over each SRAM, joined to M8
+     - 0.544
+     - 2.7
    * - M8, M9
-     - straps, and the supply pins ``VDD`` and ``VSS`` of the block
-     - 1.6
-     - 21.6
+     - straps, and the supply pins ``VDD`` and ``VSS`` of the block; 1.2 um apart, near the kit's 2 um width limit
+     - 1.8
+     - 6.0
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 of 0.114 um.
 
+The pitch is one net's: each pitch holds a ``VDD`` and a ``VSS`` strap. M8 and M9 carry no signals, so they take
+as much metal as the kit's width and wide-metal spacing rules allow. Over each SRAM, the M5, M6 and M7 grid takes the
+macro's current straight up to M8; without it, a register file's whole current crossed the core's M6 straps sideways
+to the next M7 strap (run R04).
+
 The drop check feeds the grid at the bumps of the chip above the block. We take those bumps on a checkerboard with
-50 um between bumps of one rail and 35 um between a ``VDD`` bump and the nearest ``VSS`` bump, each landing on the
-block's M9 straps under it. In die coordinates, with the origin at the lower-left corner of the die, the feed points
-are:
+50 um between bumps of one rail and 35 um between a ``VDD`` bump and the nearest ``VSS`` bump. In die coordinates,
+with the origin at the lower-left corner of the die, the bumps are:
 
 - ``VDD`` at (25 + 50 i, 25 + 50 j) um,
 - ``VSS`` at (50 + 50 i, 50 + 50 j) um,
 
-for whole i and j, keeping the points inside the core. Each point is moved in x to the centre line of the nearest M9
-strap of its net, which is at most 10.8 um away, and a bump beyond the span of its net's straps is left out.
+for whole i and j. Each bump lands on a pad of 16 x 16 um centred on it, which the chip's top metal joins to every M9
+strap of the bump's net under the pad. The check feeds each such strap at points 4 um apart along its centre line,
+within the pad. A bump whose pad covers no strap of its net, inside the die, is not over the block.
 ``scripts/feed_points.py`` applies this rule to the routed DEF and gives the lines of the sign-off configuration. On
-the die of 157.2 x 248.4 um of run R03 that gives 15 points on ``VDD`` and 8 on ``VSS``. At full load with 2.5 mW in each of the 17 SRAMs the block draws about 72 mW, or 104 mA at 0.7 V, so each point
-carries about 7 mA (estimate). A single point for each bump is pessimistic against a bump pad that covers a length of
-strap, and we keep it.
+the die of 157.2 x 248.4 um that gives 200 points on ``VDD`` from 15 bumps and 216 on ``VSS`` from 24, of which those
+on the die's edges cover its outer straps in part. The pad is under half the 35 um bump pitch. A single point for
+each bump, the rule of runs R03 and R04, leaves the pad out and adds one strap's spreading resistance around the
+point; run R05 gives both readings.
+
+Power at the workload (run R04, typical corner) is 135.6 mW: 33.6 mW in standard cells and 102.0 mW in the 17 SRAMs.
+Each SRAM gets the specification's 2.5 mW on top of the internal power that its Liberty view gives for the workload's
+accesses, up to 5.3 mW more in a register file. At 0.7 V each rail carries about 194 mA.
 
 The static drop of each rail must stay within the specification's 2% of the supply, measured from these points to the
 cells. The chip's bumps and its grid above M9 take the rest of the chip's budget, because the drops of the levels add.

@@ -29,13 +29,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAM grids
-# Each SRAM's supply pins are M4 bars, so M5 straps over the macro join them to the M6 straps.
-lassign $macro_strap width spacing pitch offset
+# Each SRAM's supply pins are M4 bars. M5 straps over the macro join them, and M6 and M7 straps over it take
+# its current straight up to the M8 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
     -halo [expr {$macro_halo / 2}] -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+foreach {layer strap} [list M5 $macro_strap M6 $macro_m6_strap M7 $macro_m7_strap] {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

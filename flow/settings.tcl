@@ -75,9 +75,14 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 21.6 2.0}
-set m8_strap {1.6 1.6 21.6 4.0}
-set m9_strap {1.6 1.6 21.6 4.0}
-set macro_strap {0.12 0.072 2.4 0.6}
+# M8 and M9 carry no signals: near the kit's 2 um width limit, 1.2 um apart (the wide-metal spacing is 1 um).
+set m8_strap {1.8 1.2 6.0 1.0}
+set m9_strap {1.8 1.2 6.0 1.0}
+# Over each SRAM: M5 to its M4 pins, M6 and M7 up to the M8 straps, so an SRAM's current does not cross the
+# core's M6 straps sideways to the sparse M7 straps.
+set macro_strap {0.12 0.48 1.2 0.3}
+set macro_m6_strap {0.288 0.36 2.7 0.3}
+set macro_m7_strap {0.544 0.8 2.7 0.6}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 """Supply feed points of the IR-drop check, from the specification's bump rule and the routed DEF's M9 straps.
 
-VDD bumps at (25 + 50 i, 25 + 50 j) um and VSS bumps at (50 + 50 i, 50 + 50 j) um inside the core, each moved in x to
-the centre line of the nearest M9 strap of its net. A bump beyond the straps' span is not over the block. Prints the [power] sources lines of the sign-off configuration.
+VDD bumps at (25 + 50 i, 25 + 50 j) um and VSS bumps at (50 + 50 i, 50 + 50 j) um, for whole i and j, in die
+coordinates. Each bump lands on a pad of PAD x PAD um centred on it, and feeds every M9 strap of its net whose centre
+line lies under the pad, at points STEP um apart along that centre line, within the pad and the strap. A bump whose
+pad covers no strap of its net is not over the block. Prints the [power] sources lines of the sign-off configuration.
 """
 import re
 import sys
 
 PITCH = 50.0
 START = {'VDD': 25.0, 'VSS': 50.0}
+PAD = 16.0
+STEP = 4.0
 
 
 def read_def(path):
@@ -46,21 +50,26 @@ def read_def(path):
 
 
 def feed_points(die, straps, net):
-    x_low, y_low = min(s[0] for s in straps[net]), min(s[1] for s in straps[net])
-    x_high, y_high = max(s[0] for s in straps[net]), max(s[2] for s in straps[net])
+    """Points under each bump's pad, on the centre lines of the net's M9 straps."""
+    half = PAD / 2
     points = []
-    y = START[net]
-    while y <= y_high:
-        x = START[net]
-        while x <= die[2]:
-            if y >= y_low and x_low - 10.8 <= x <= x_high + 10.8:
-                strap = min(straps[net], key=lambda s: abs(s[0] - x))
-                if abs(strap[0] - x) > 10.8 + 1e-6:
-                    sys.exit('feed points: no %s strap within 10.8 um of x = %.1f' % (net, x))
-                points.append((round(strap[0], 3), round(y, 3)))
+    first = START[net] - PITCH * int((START[net] + half) // PITCH)
+    y = first
+    while y - half <= die[3]:
+        x = first
+        while x - half <= die[2]:
+            for strap_x, strap_low, strap_high in straps[net]:
+                if abs(strap_x - x) > half:
+                    continue
+                for k in range(int(PAD // STEP) + 1):
+                    point_y = y - half + k * STEP
+                    if strap_low <= point_y <= strap_high:
+                        points.append((round(strap_x, 3), round(point_y, 3)))
             x += PITCH
         y += PITCH
-    return points
+    if not points:
+        sys.exit('feed points: no %s bump pad covers an M9 strap of its net' % net)
+    return sorted(set(points))
 
 
 def main():
