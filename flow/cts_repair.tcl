@@ -131,7 +131,9 @@ report_stage_timing 5_cts before_repair
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -124,6 +124,9 @@ set sram_leaf_buffer BUFx24_ASAP7_75t_SL
 set sram_leaf_reach 30.0
 set setup_margin 10
 set hold_margin 5
+# The kit's hold buffers are weak (xp67) cells, which the dont_use list bars with the others. Hold repair alone may use
+# them: one gives the delay of three or four plain buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Percent of each slew limit kept in hand, since sign-off extracts afresh
 set slew_margin 10
 set sram_clock_pins {clk wclk rclk}
