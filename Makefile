@@ -21,7 +21,7 @@ export NETLIST FUNC_SDC SHIFT_SDC
 .DEFAULT_GOAL := all
 
 .PHONY: ci
-.PHONY: all floorplan pdn scan place cts route finish gds handoff signoff picture check-place check-place-selftest \
+.PHONY: all floorplan pdn scan place cts route finish gds handoff signoff picture doc-picture check-place check-place-selftest \
         check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest FORCE
 
 all: place
@@ -344,3 +344,7 @@ $(LAYOUT)/4_place.png: $(LAYOUT)/4_place.odb flow/picture.tcl
 
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ $(call run_picture,flow/picture.tcl,$(LAYOUT)/logs/final_picture.log)
+
+# The README's picture: the routed block, reduced (ImageMagick)
+doc-picture: $(LAYOUT)/final.png
+	convert $< -resize 360x -colors 64 doc/layout.png
