@@ -49,9 +49,45 @@ the table.
      - 0 edges
      - 0
      - 13,144
+   * - R04 full sign-off of the rebuilt layout
+     - 887ca10
+     - GDS, full sign-off
+     - 94,662
+     - +44.4
+     - 0
+     - +8.2
+     - 0 edges
+     - 0
+     - 13,284
+   * - R05 supply grid, clean clone
+     - ecbf1e8
+     - GDS, full sign-off (PASS)
+     - 94,674
+     - +37.0
+     - 0
+     - +7.9
+     - 0 edges
+     - 0
+     - 13,297
+   * - R06 hold cells, sign-off of record
+     - 98843a8
+     - GDS, full sign-off (PASS)
+     - 90,454
+     - +38.8
+     - 0
+     - +4.2
+     - 0 edges
+     - 0
+     - 12,878
+
+``runs/signoff.csv`` holds the main figures of R06, written by ``make signoff SIGNOFF_ARGS=--record``; sign-off's
+record check compares each later full run with it.
 
 .. toctree::
    :maxdepth: 1
 
    r01_r02_queue_depth
    r03_first_signoff
+   r04_rebuilt_signoff
+   r05_supply_grid
+   r06_hold_cells

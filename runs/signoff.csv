@@ -1,0 +1,43 @@
+name,figure,value
+huaraz_sch,bench_cycles,5576
+huaraz_sch,bench_cycles_before_slow_read_completes,17
+huaraz_sch,bench_engine_blocked_cycles,839
+huaraz_sch,bench_filter_results_per_cycle,0.4444
+huaraz_sch,bench_grant_rate,1
+huaraz_sch,bench_grant_rate_ch0,1
+huaraz_sch,bench_grant_rate_ch1,1
+huaraz_sch,bench_hit_after_misses,6
+huaraz_sch,bench_idle_end_ns,3958.9
+huaraz_sch,bench_idle_start_ns,625.9
+huaraz_sch,bench_kernel_grants_before_slow_read_completes,16
+huaraz_sch,bench_kernel_grants_in_12_cycles_after_slow_read,9
+huaraz_sch,bench_kernel_grants_rate16_per_2000,125
+huaraz_sch,bench_kernel_rotation_rate,1
+huaraz_sch,bench_kernel_share_ch0,0.562
+huaraz_sch,bench_kernel_share_ch1,0.543
+huaraz_sch,bench_load_end_ns,4507
+huaraz_sch,bench_load_start_ns,1174
+huaraz_sch,bench_middle_average,143
+huaraz_sch,bench_middle_rate,84
+huaraz_sch,bench_random_bank_rate,1
+huaraz_sch,bench_recovered_average,0
+huaraz_sch,bench_recovered_rate,256
+huaraz_sch,bench_rotation_rate,1
+huaraz_sch,bench_starvation_wait_commands_limit1,13
+huaraz_sch,bench_starvation_wait_commands_limit8,20
+huaraz_sch,bench_throttled_average,424
+huaraz_sch,bench_throttled_kernel_grants_per_500,41
+huaraz_sch,bench_throttled_rate,8
+huaraz_sch,cell_area_um2,12877.7
+huaraz_sch,core_area_um2,37326.7
+huaraz_sch,die_area_um2,39060.4
+huaraz_sch,excepted_endpoints,120
+huaraz_sch,exceptions,8
+huaraz_sch,hold_slack_ns,0.004241
+huaraz_sch,max_delays_ns,1
+huaraz_sch,period_ns,1.1111
+huaraz_sch,power_mw,135.575
+huaraz_sch,setup_slack_ns,0.038812
+huaraz_sch,synth_cells,76848
+huaraz_sch,timed_endpoints,65164
+huaraz_sch,wire_length_um,797247
