@@ -93,14 +93,16 @@ at the middle and the response pins below. Each channel's command and completion
 M4, beside its queue, and its write data on the upper east edge, alternating between M4 and M6, beside its staging
 buffer. The engine pins are on the north edge on M5, and the clock, reset and scan pins on the south edge on M5, with
 ``mclk`` at the centre. Counts and stretches are in the block specification, section Floorplan. The block routes
-signals on M1 to M7, so the chip may route over it on M8 and above, clear of the supply straps.
+signals on M1 to M7. M8 and M9 are its supply straps, 1.8 um wide with 1.2 um between them, so the chip routes no
+signal over the block on either layer.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the M8 and M9 straps of the block. The chip must feed them at the points given in the
-block specification, section Power grid and feed points, or tell the block team where its bumps land, so that the drop
-check uses the real points. The block's static drop limit of 2% per rail is its share of the chip's budget, measured
+``VDD`` and ``VSS`` are pins on the M8 and M9 straps of the block. The chip must feed them from bumps and pads as
+the block specification gives them, section Power grid and feed points (a bump every 50 um on each rail, each landing
+on a 16 um pad over the M9 straps of its net), or tell the block team where its bumps land, so that the drop check
+uses the real points. The block's static drop limit of 2% per rail is its share of the chip's budget, measured
 from those points, and the chip's own drop down to the M9 straps comes on top.
 
 Hand-off views

@@ -701,17 +701,104 @@ pair left unrelated, a table write not forwarded, a queue without the same-row o
 that two ``hclk`` resets bring back to an old request's value. The runs, their findings and the rules that their
 writer had to decide are on the page Protocol models.
 
+Measured against the estimates
+------------------------------
+
+The estimates above stand as they were made. The table gives what the runs measured at ``QUEUE_DEPTH`` = 16; the
+run records are on the page Run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+     - Run
+   * - Flops
+     - 20,958 at depth 24
+     - 14,702
+     - R02 (synthesis)
+   * - Synthesized cells
+     - about 59,500
+     - 76,865
+     - R02
+   * - Placed cells, port buffers included, taps aside
+     - about 67,000
+     - 85,766
+     - R06
+   * - Routed standard cells
+     - (112,697 at depth 24)
+     - 90,454
+     - R06
+   * - Hold buffers
+     - about 2,000
+     - 3,952 (8,172 with the kit's hold cells barred, R05)
+     - R06
+   * - Core
+     - 147 x 235 um
+     - 152.9 x 244.1 um
+     - R06
+   * - Utilization after layout
+     - about 60%
+     - 60.7%
+     - R06
+   * - SLVT share
+     - near 13%
+     - 5.0%
+     - R06
+   * - ``mclk`` insertion at SS
+     - about 330 ps
+     - 316.0 ps
+     - R06, clock check
+   * - ``mclk`` flops behind a regional gate
+     - 93.6%
+     - 90.9%
+     - R06, clock check
+   * - Scan chains
+     - 56 (depth 24)
+     - 48, at most 312 flops
+     - R06
+   * - Idle power / full load, standard cells (TT)
+     - 1.55 / 30.0 mW (5.2%)
+     - 3.25 / 33.99 mW (9.55%)
+     - R06, power check
+   * - Power at the workload with the SRAMs (TT)
+     - about 72 mW
+     - 135.6 mW
+     - R06, sign-off
+
+The synthesized count is 29% over the rule of Sizes and margins. No count by unit was taken; the arbitration core,
+estimated at 15 gates per ordered pair of entries, is the largest term of the rule. The hold buffers mostly feed the
+staging SRAMs' write data from the kernel's result register and the SRAM inputs in general, each of which needs 50 ps
+of hold in its Liberty view at every corner; with plain buffers, chains of up to ten stood on one input. The SRAMs
+draw their Liberty views' internal power for the workload's accesses on top of the specification's 2.5 mW each, hence
+the power at the workload. Idle power is about twice the estimate, and the ratio stays under the specification's 15%.
+
 Status
 ------
 
-The RTL is frozen at commit a2f0137. The first full sign-off (run R03) called for no RTL change: its misses are all
-in the layout flow. A later RTL change needs a reason from a report, a review or a failing test. Every figure marked as an estimate
-on this page rests on a hand count, on the typical-only SRAM views or on the trunk plan. It is replaced by the measured
-figure, with the run that made it, as the first synthesis, placement and clock tree come in.
+The RTL is frozen at commit a2f0137. No full sign-off since (runs R03 to R06) called for an RTL change: every miss
+was in the layout flow or the supply grid. A later RTL change needs a reason from a report, a review or a failing test.
+Every figure marked as an estimate on this page rests on a hand count, on the typical-only SRAM views or on the trunk
+plan; Measured against the estimates gives the measured figures with their runs.
+
+The block passed the full sign-off in runs R05 and R06, each from a clean clone.
 
 The open points of this plan are:
 
-- The first synthesis put the block above the 50,000 cells of the requirements: 117,322 cells at depth 24 and
-  76,865 at depth 16, which placed at 83,674 (runs R01 and R02). ``QUEUE_DEPTH`` is 16, the accepted depth nearest
-  the planned size.
-- The scan port count is 48, which gives chains of at most 311 flops at depth 16 (run R02).
+- The block is above the 50,000 cells of the requirements: 117,322 synthesized cells at depth 24 and 76,865 at
+  depth 16, which routes at 90,454 standard cells (runs R01, R02 and R06). ``QUEUE_DEPTH`` is 16, the accepted depth
+  nearest the planned size, and the count stays under the specification's ceiling of 100,000.
+- The scan port count is 48, which gives chains of at most 312 flops at depth 16.
+- Setup holds 37 to 39 ps of slack at SS and hold 4 to 8 ps at FF (runs R05 and R06); the paths through the SRAMs
+  rest on typical-only views, which the constraints derate by 10%.
+- Three mutants of sign-off's mutation check survive the bench (run R06): the payload register file's write clock
+  inverted (``rtl/huaraz_rf_32x46.sv`` line 16, in ``u_chq1.u_payload_host``); ``form_slot`` stuck at 1 as the
+  condition of the kernel slot write in ``u_chq0.u_output`` (``rtl/huaraz_chq_output.sv`` line 188); and the write
+  enable of ``u_stage1.u_ram_hi`` stuck at 1 as the condition of clearing a free-slot bit
+  (``rtl/huaraz_stage.sv`` line 117). The score, 29 of 30 over all modules and 18 of 20 in control logic, meets the
+  specification's bars; no port-level test that sees these three has been written yet.
+- The bench does not test at the ports a latency across the 32-bit timestamp wrap, the latency sample held at 65,535,
+  the exact edges at which a completion's sample reaches the average, the rate and the mask (``a + 4`` to ``a + 6``),
+  or the fairness of the egress round robin; each needs more cycles than a bench run has, or state that no port
+  shows.

@@ -7,40 +7,45 @@ oldest. A kernel engine walks scan and filter descriptors and writes filter resu
 QoS throttle limits kernel grants from the measured host read latency. It is one flat block in ASAP7 with 17 SRAM
 macros and five regionally gated `mclk` domains.
 
-<img src="doc/layout.png" alt="Placed layout of huaraz_sch" width="240">
+<img src="doc/layout.png" alt="Routed layout of huaraz_sch" width="240">
 
-The picture is the placed block of run R02 (`make picture`): staging SRAMs north-east under the engine pins, the
+The picture is the routed block of run R06 (`make doc-picture`): staging SRAMs north-east under the engine pins, the
 descriptor SRAM north-west, the channel queues' register files and open-row SRAMs on the east, the timestamp tables in
 the middle and the FIFOs on the west edge.
 
-**Status: not signed off.** The block has been routed to GDS and through a full sign-off run (R03): 22 checks
-pass, among them setup and hold in both modes at SS and FF, equivalence, gate simulation, coverage, crossings,
-routing, DRC and LVS. Port buffers, slew after hold repair, one leaf clock slew and the scan-out buffer names (which
-kept power and IR drop from being measured) are open and stand in `signoff/pending`. The RTL is frozen at commit
-a2f0137.
+**Status: signed off.** `make signoff` from a clean clone of commit 98843a8 (run R06) ended in SIGNOFF PASS: all 27
+checks that apply passed in both modes at every corner, with extracted parasitics, and the project's own checks
+passed too. Only SIGNOFF PASS counts as signed off. The RTL is frozen at commit a2f0137; `signoff/pending` is empty.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput (grants per channel per mclk cycle) | at least 1.0 | 1.0 | bench run workload, R03 |
-| Setup, both modes, SS (sign-off) | met | +20.3 ps | R03, commit 8e1e93c |
-| Hold, both modes, SS and FF (sign-off) | met | +1.7 ps | R03 |
-| Placed cells | about 50,000, at most 100,000 | 93,061 routed (83,674 placed) | R03, R02 |
-| Utilization at floorplan | 54% | 54.05% | R03 |
-| Scan chain length | at most 400 | 312 (48 chains) | R03 |
-| mclk insertion delay, skew | at most 350 ps, 80 ps | 322.6 ps, 39.1 ps | R03, `make check-clocks` |
-| hclk insertion delay, skew | at most 350 ps, 80 ps | 88.2 ps, 14.1 ps | R03 |
-| Regional gate arrival | 130 to 170 ps | 139.3 to 142.8 ps | R03 |
-| Port registers around their clock's mean | within 25 ps | 20.6 ps (mclk) | R03 |
-| mclk flops behind a regional gate | at least 90% | 90.9% | R03 |
-| Idle power / full load (standard cells) | at most 15% | 9.6% | R03 layout, `make check-power` |
-| SLVT share of cells | at most 35% | 4.7% | R03, `make check-targets` |
-| Static IR drop per rail | at most 2% | not measured (see pending) | R03 |
-| Mutants caught | 85% all, 70% control | 96.7% (29 of 30), 90% (18 of 20) | CI, commit ac4267c |
-| Lines and branches covered | 90% | passed | R03 |
+Figures from run R06 unless named. The sign-off command measures the rows marked "sign-off"; the project's own
+checks measure the rest.
 
-The picture above is still the placed block of R02.
+| Target | Specification | Measured | Measured by |
+|---|---|---|---|
+| Throughput (grants per channel per mclk cycle) | at least 1.0 | 1.0 | sign-off, bench run workload |
+| Setup, both modes, SS | met | +38.8 ps | sign-off |
+| Hold, both modes, SS and FF | met | +4.2 ps (FF) | sign-off |
+| Static IR drop per rail, 2.5 mW in each SRAM | at most 2% | VDD 1.38%, VSS 1.61% | sign-off |
+| DRC, LVS, router violations | none | none | sign-off |
+| Cells | about 50,000, at most 100,000 | 90,454 routed standard cells (76,865 synthesized) | sign-off, synthesis |
+| Utilization at floorplan | 54% | 54.05% (60.7% routed) | `make check-floorplan`, sign-off |
+| Scan chain length | at most 400 | 312 (48 chains) | `make check-targets` |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 316.0 ps, 27.3 ps | `make check-clocks` |
+| hclk insertion delay, skew | at most 350 ps, 80 ps | 89.9 ps, 13.7 ps | `make check-clocks` |
+| Regional gate arrival | 130 to 170 ps | 143.1 to 146.6 ps | `make check-clocks` |
+| Port registers around their clock's mean | within 25 ps | 11.9 ps (mclk), 11.1 ps (hclk) | `make check-clocks`; sign-off 18.1 ps |
+| mclk flops behind a regional gate | at least 90% | 90.9% | `make check-clocks` |
+| Idle power / full load (standard cells) | at most 15% | 9.55% | `make check-power` |
+| SLVT share of cells | at most 35% | 5.0% | `make check-targets` |
+| Mutants caught | 85% all, 70% control | 96.7% (29 of 30), 90% (18 of 20) | sign-off |
+| Lines and branches covered | 90% | 99.5%, 98.7% | sign-off |
+
+The bench cannot reach a few behaviours at the ports (timestamp wrap, counter saturation, exact throttle edges,
+egress round-robin fairness), and three mutants are invisible there; [doc/](doc/index.rst) lists them. The block is
+above the planned 50,000 cells at the smallest accepted queue depth; the specification's section Measured against the
+estimates says why.
 
 ## Using it
 
@@ -55,8 +60,9 @@ larger disk.
 | `make` | synthesis and the layout flow through placement |
 | `make bench` | every bench run in the simulator |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | the flow to GDS, the hand-off views in `build/handoff`, the full sign-off and the project's own checks (outside CI, about an hour) |
-| `make picture` | the layout picture |
+| `make signoff` | the flow to GDS, the hand-off views in `build/handoff`, the full sign-off and the project's own checks (outside CI, about 50 minutes); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make equivalence` | the equivalence proof of a netlist (`EQ_NETLIST=build/layout/final.v` for the routed one) against the RTL |
+| `make picture`, `make doc-picture` | the placed layout picture; the routed one, reduced for this page |
 
 The design has one level, so there is no flat-timing script. The specification is in [doc/](doc/index.rst), the run
 records in [runs/](runs/index.rst).
