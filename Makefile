@@ -19,6 +19,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export LAYOUT_DIR := $(LAYOUT)
 export NETLIST FUNC_SDC SHIFT_SDC ECO_CHANGES
 
+include eco/stats.mk
+
 .DEFAULT_GOAL := all
 
 .PHONY: ci
@@ -178,7 +180,8 @@ handoff: $(HANDOFF_VIEWS)
 
 # Every result from a clean checkout, the full sign-off and the project's own checks
 # The own checks run even when sign-off fails, and the target fails if either did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv. The own checks read the finished block.
+# Release 1.0, then release 1.1 (eco/stats.mk). SIGNOFF_ARGS=--record renews the 1.0 rows of runs/signoff.csv, and
+# SIGNOFF_STATS_ARGS those of 1.1. The own checks read the finished blocks.
 SIGNOFF_ARGS ?=
 signoff: $(LAYOUT)/final.gds handoff
 	@mkdir -p build/signoff
@@ -186,7 +189,8 @@ signoff: $(LAYOUT)/final.gds handoff
 	    $(MAKE) -k CLOCK_STAGE=final POWER_STAGE=final TARGETS_STAGE=final \
 	        check-clocks clock-trunk check-scan check-reset-x check-power check-targets check-floorplan \
 	        check-handoff-sdc check-handoff-liberty; own=$$?; \
-	    echo "sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
+	    echo "sign-off exit $$verdict, own checks exit $$own"; \
+	    $(MAKE) signoff-stats; stats=$$?; test $$verdict -eq 0 -a $$own -eq 0 -a $$stats -eq 0
 
 # Checks and pictures
 check-floorplan: $(LAYOUT)/4_place.odb

@@ -21,6 +21,9 @@ step() {
 }
 
 step function signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
+step stats-copy make stats-copy
+step function-stats signoff run signoff/huaraz_sch_stats.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/function_stats -j 8
 step bench-units make bench-units
 step bench-units-selftest make bench-units-selftest
 step place make place
@@ -34,7 +37,8 @@ step check-scan make check-scan
 step check-scan-selftest make check-scan-selftest
 step check-reset-x make check-reset-x
 step check-reset-x-selftest make check-reset-x-selftest
-grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/early.log 2>/dev/null
+grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/function_stats.log \
+    build/ci/early.log 2>/dev/null
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

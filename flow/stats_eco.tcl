@@ -1,0 +1,420 @@
+source flow/settings.tcl
+source flow/helpers.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+
+read_db $::env(STATS_START)
+set ::clock_tree_built 1
+read_scenes
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set rules $platform/rcx_patterns.rules
+set block [ord::get_db_block]
+set db [ord::get_db]
+file delete $::env(LAYOUT_DIR)/7_eco_summary.txt
+
+# Released cells stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set released [llength [$block getInsts]]
+global_route -start_incremental
+
+# Change list
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {![found $net]} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+    }
+    return $net
+}
+
+proc connect {inst pin name} {
+    if {$name eq "1'b0" || $name eq "1'b1"} {
+        error "tie value on [$inst getName]/$pin"
+    }
+    set iterm [$inst findITerm $pin]
+    if {[found [$iterm getNet]]} {
+        $iterm disconnect
+    }
+    $iterm connect [net_named $name]
+    dict set ::touched [[$iterm getNet] getName] 1
+}
+
+proc stats_cell {master name pins} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $pins {
+        connect $inst $pin $net
+    }
+    lappend ::added $inst
+    return $inst
+}
+
+# A gate between a net and its loads
+proc stats_after {name master gate through pins} {
+    set net [net_named $name]
+    set moved [net_named ${gate}_y]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $moved
+        }
+    }
+    stats_cell $master $gate [concat $pins [list $through $name Y ${gate}_y]]
+    dict set ::touched $name 1
+}
+
+# A gate ahead of one pin
+proc stats_ahead {instance pin master gate through pins} {
+    set inst [[ord::get_db_block] findInst $instance]
+    set iterm [$inst findITerm $pin]
+    set name [[$iterm getNet] getName]
+    stats_cell $master $gate [concat $pins [list $through $name Y ${gate}_y]]
+    connect $inst $pin ${gate}_y
+    dict set ::touched $name 1
+}
+
+set scan_units {}
+proc stats_scan {unit flops} {
+    dict set ::scan_units $unit $flops
+}
+
+set touched {}
+set added {}
+source $::env(STATS_CHANGES)
+puts "stats: [llength $added] cells from the change list"
+
+# First places
+# Each new cell goes to the mean place of the placed cells that it joins, and the units' inner cells follow
+# their neighbours over a few rounds.
+proc neighbours {inst {fanout 40}} {
+    set places {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![found $net] || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > $fanout} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [$cell getPlacementStatus] in {PLACED LOCKED FIRM}} {
+                lappend places [$cell getLocation]
+            }
+        }
+    }
+    return $places
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    set placed {}
+    foreach inst $added {
+        set places [neighbours $inst]
+        if {![llength $places]} {
+            set places [neighbours $inst 100000]
+        }
+        if {![llength $places]} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach place $places {
+            incr x [lindex $place 0]
+            incr y [lindex $place 1]
+        }
+        lappend placed [list $inst [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+    }
+    foreach item $placed {
+        lassign $item inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $added {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        error "stats: no place for [$inst getName]"
+    }
+}
+
+# Scan chains
+# Each unit's flops join the chain that ends nearest to them among those of their own queue, after its last flop,
+# in order of distance. The chain's output moves to the last new flop.
+proc chain_end {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set load $bterm
+    set at_port 1
+    while 1 {
+        set source [driver $net]
+        if {![found $source]} {
+            error "stats: no driver on the path of $port"
+        }
+        set inst [$source getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return [list $inst $net $load $at_port]
+        }
+        set load [$inst findITerm A]
+        set net [$load getNet]
+        set at_port 0
+    }
+}
+
+proc place_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc gap {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set appended {}
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+        lappend chains [$bterm getName]
+    }
+}
+dict for {unit names} $scan_units {
+    set flops [lmap name $names { $block findInst $name }]
+    set x 0
+    set y 0
+    foreach flop $flops {
+        lassign [place_of $flop] fx fy
+        incr x $fx
+        incr y $fy
+    }
+    set centre [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+    set best {}
+    foreach port $chains {
+        lassign [chain_end $port] last net load at_port
+        if {![string match $unit.* [$last getName]]} {
+            continue
+        }
+        set distance [gap [place_of $last] $centre]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $port $last $net $load $at_port]
+        }
+    }
+    if {$best eq {}} {
+        error "stats: no chain ends on a flop of $unit"
+    }
+    lassign $best distance port last net load at_port
+    set enable [[$last findITerm SE] getNet]
+    set enable_buffer [stats_cell BUFx4_ASAP7_75t_R eco_stats_scan_enable_$unit \
+        [list A [$enable getName] Y eco_stats_scan_enable_${unit}_y]]
+    set previous $last
+    set order {}
+    set left $flops
+    while {[llength $left]} {
+        set here [place_of $previous]
+        set nearest [lindex $left 0]
+        foreach flop $left {
+            if {[gap [place_of $flop] $here] < [gap [place_of $nearest] $here]} {
+                set nearest $flop
+            }
+        }
+        lappend order $nearest
+        connect $nearest SI [[[$previous findITerm QN] getNet] getName]
+        connect $nearest SE eco_stats_scan_enable_${unit}_y
+        set previous $nearest
+        set left [lsearch -all -inline -not -exact $left $nearest]
+    }
+    set tail [[$previous findITerm QN] getNet]
+    dict set appended $port [lmap flop $order { plain_name $flop }]
+    $load disconnect
+    $load connect $tail
+    dict set touched [$net getName] 1
+    dict set touched [$tail getName] 1
+    puts "stats: [llength $flops] flops of $unit join the chain of $port after [$last getName]"
+}
+
+# Chain report of the 1.1 block: the 1.0 report with the new flops at the ends of their chains
+set report [open $::env(STATS_CHAINS)]
+set lines [split [string trimright [read $report] \n] \n]
+close $report
+set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
+set port {}
+foreach line [concat $lines [list {chain end}]] {
+    if {[regexp {^chain } $line]} {
+        if {[dict exists $appended $port]} {
+            foreach flop [dict get $appended $port] {
+                puts $report "  $flop"
+            }
+        }
+        if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index clock length input port]} {
+            if {[dict exists $appended $port]} {
+                set line "chain $index $clock [expr {$length + [llength [dict get $appended $port]]}] $input $port"
+            }
+            puts $report $line
+        }
+    } else {
+        puts $report $line
+    }
+}
+close $report
+
+# Clock leaf buffers
+# The counters get two leaf buffers of their own in each queue's tree. Each is fed by a driver that stands beside
+# the driver of its feed net, so that the released tree gains one short stub and one input pin, not a wire across
+# the queue, and keeps its arrivals.
+proc clock_pins {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set iterm } else continue }
+}
+
+set clock_buffers {}
+foreach queue {0 1} {
+    set grant [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_chq$queue.grant_valid_q\$*] 0]
+    set leaf_net [[[$block findInst $grant] findITerm CLK] getNet]
+    set leaf [[driver $leaf_net] getInst]
+    set feed [[$leaf findITerm A] getNet]
+
+    # Two leaves, each for the flops on one side of the median
+    set pins [lsort -integer -index 1 [lmap iterm [clock_pins [net_named eco_stats_clock_$queue]] {
+        list $iterm [lindex [place_of [$iterm getInst]] 0]
+    }]]
+    set half [expr {[llength $pins] / 2}]
+    foreach side {0 1} range [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+        set net [net_named eco_stats_clock_${queue}_$side]
+        $net setSigType CLOCK
+        set x 0
+        set y 0
+        foreach item $range {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [place_of [$iterm getInst]] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        regexp {_ASAP7_75t_\w+$} [[$leaf getMaster] getName] flavour
+        set stub eco_stats_clock_feed_${queue}_$side
+        set driver_cell [stats_cell BUFx8$flavour eco_stats_clock_driver_${queue}_$side [list A [$feed getName] Y $stub]]
+        [net_named $stub] setSigType CLOCK
+        set buffer [stats_cell [[$leaf getMaster] getName] eco_stats_clock_buffer_${queue}_$side \
+            [list A $stub Y [$net getName]]]
+        $buffer setLocation [expr {$x / [llength $range]}] [expr {$y / [llength $range]}]
+        $buffer setPlacementStatus PLACED
+        lassign [place_of [[driver $feed] getInst]] fx fy
+        $driver_cell setLocation $fx $fy
+        $driver_cell setPlacementStatus PLACED
+        lappend clock_buffers [list $queue $buffer $leaf_net $net $driver_cell]
+    }
+    odb::dbNet_destroy [net_named eco_stats_clock_$queue]
+}
+
+detailed_placement
+check_placement
+
+# Leaf buffer size
+# The feed (the net above the queue's leaves, or one of the two above that) and the size that bring the counters' mean
+# clock arrival closest to the mean of the queue's released flops.
+estimate_parasitics -placement
+proc latest_arrival {iterms} {
+    set latest 0.0
+    foreach iterm $iterms {
+        set latest [expr {max($latest, [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+    }
+    expr {$total / [llength $iterms]}
+}
+foreach item $clock_buffers {
+    lassign $item queue buffer leaf_net net driver_cell
+    set released_pins {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_chq$queue.* $name] && ![string match u_chq$queue.u_stats.* $name] && [is_flop $inst]} {
+            lappend released_pins [$inst findITerm CLK]
+        }
+    }
+    set target [mean_arrival $released_pins]
+    set released_latest [latest_arrival $released_pins]
+    set new_pins [clock_pins $net]
+    regexp {_ASAP7_75t_\w+$} [[$buffer getMaster] getName] flavour
+    set feeds [list [[$driver_cell findITerm A] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+        set upper [driver [lindex $feeds end]]
+        if {![found $upper] || ![is_repeater [$upper getInst]]} {
+            break
+        }
+        lappend feeds [[[$upper getInst] findITerm A] getNet]
+    }
+    set best {}
+    foreach feed $feeds {
+        [$driver_cell findITerm A] disconnect
+        [$driver_cell findITerm A] connect $feed
+        lassign [place_of [[driver $feed] getInst]] fx fy
+        $driver_cell setLocation $fx $fy
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
+            set master [$db findMaster ${size}$flavour]
+            if {![found $master]} continue
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            # A later released flop costs twice its delay.
+            set miss [expr {abs([mean_arrival $new_pins] - $target) \
+                + 2 * max(0.0, [latest_arrival $released_pins] - $released_latest)}]
+            if {$best eq {} || $miss < [lindex $best 0]} {
+                set best [list $miss $master $feed]
+            }
+        }
+    }
+    [$driver_cell findITerm A] disconnect
+    [$driver_cell findITerm A] connect [lindex $best 2]
+    lassign [place_of [[driver [lindex $best 2]] getInst]] fx fy
+    $driver_cell setLocation $fx $fy
+    $buffer swapMaster [lindex $best 1]
+    puts [format "stats: queue %d leaf buffer %s %s fed from %s, cost %.1f ps against the %d released flops" \
+        $queue [$buffer getName] [[lindex $best 1] getName] [[lindex $best 2] getName] [lindex $best 0] \
+        [llength $released_pins]]
+}
+
+# Electrical and setup repair of the new logic on placement estimates
+# The released cells are dont_touch, so only the change list's cells are sized and only its nets buffered.
+foreach inst $locked {
+    $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+report_stage_timing 7_eco placed
+
+# Routing of what changed
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[found $net] && [found [$net getWire]]} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+lassign $signal_layers bottom top
+detailed_route -output_drc $::env(LAYOUT_DIR)/7_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+extract_for_timing $rules
+report_stage_timing 7_eco before_repair
+
+set violations [repair_routed $rules $setup_margin $hold_margin $slew_margin]
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+write_stage 7_eco
+
+extract_for_timing $rules
+report_stage_timing 7_eco after_repair
+set summary [open $::env(LAYOUT_DIR)/7_eco_summary.txt a]
+puts $summary [format "%-14s %d" "added" [expr {[llength [$block getInsts]] - $released}]]
+puts $summary [format "%-14s %d" "touched nets" [dict size $touched]]
+puts $summary [format "%-14s %d" "violations" $violations]
+close $summary
