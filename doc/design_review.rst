@@ -203,3 +203,106 @@ The changes to the architecture that followed got the same review, which found f
      - On the ``hclk``-reset indication, config discards reads in progress and pending responses, and the throttle
        discards host completions waiting for egress.
      - bench run hreset
+
+Change 1.1 (channel statistics)
+-------------------------------
+
+Release 1.1 adds the channel statistics registers and the clear of ``KERNEL_ERRORS`` to the released block. Cases were
+worked through the change request for release 1.1 against the released interface and unit specifications, and four
+serious faults came out (20 to 23). The change was fixed for each. Working the hazards of the change through the
+patched RTL gave one more finding (24), and the first ECO trials two more (25 and 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The kernel error counts are registers of ``u_kernel``, behind the kernel gate, and ``u_config`` only reads
+       them. After a dropped launch the kernel region falls asleep. A write of 0x16 gives it no work, so the clear falls
+       on an edge that the kernel never sees, the response leaves, and the next read returns the old counts.
+     - serious
+     - The clear goes to the kernel as one more operation on the descriptor interface (``desc_clear``). Its valid
+       wakes the kernel region, and the write's response waits for ``desc_ready``.
+     - bench runs stats_sleep (clear into a sleeping kernel, read back as zero) and kernel_errors_clear
+   * - 21
+     - A bench that predicts row hits from rows fails a correct scheduler. A dropped table write with two live banks,
+       an ``hrst_n`` reset alone (which clears every known bit) or two enqueues of one cycle make the scheduler miss
+       where the row rule predicts a hit.
+     - serious
+     - The bench counts the commands that it sees at each channel port and their hit bits since the clear. It checks
+       both registers exactly at quiescence and between bounds under traffic.
+     - bench runs stats and stats_hreset_traffic
+   * - 22
+     - The clear's acknowledge enters the packet acceptance of ``u_config``, which feeds the ingress head (130 flops),
+       its read pointer and the register file read enable. The clear's valid enters both queues' region enables, and
+       the new indices enter the 17-source read mux. Bringing in the whole cone of each changed register adds over a
+       thousand cells and places the region-enable paths again on leftover sites.
+     - serious
+     - The 1.0 logic stays as it is. The counters are a unit of their own, joined through an OR, an AND and a 2:1 mux
+       made as a change list and proven by equivalence. The goals of the ECO come from that list.
+     - the frozen check and the cells-added goal of the 1.1 sign-off (``signoff/huaraz_sch_stats.toml``)
+   * - 23
+     - The channel queue 1 tree ends at 339.7 ps of insertion. Hung on its leaves, 64 scan flops add about 30 fF,
+       which slows a BUFx6f leaf by about 22 ps at SS, raises its slew by about 50 ps and takes the ``mclk`` insertion
+       above 350 ps.
+     - serious
+     - Two new leaf buffers in each queue's tree for the counters, sized to the queue's mean arrival and listed as
+       clock-tree exceptions. Each is fed by a driver of its own beside the driver of the net above the queue's leaves
+       (or of one of the two nets above that), see finding 26.
+     - the clock check (insertion, skew, port-register spread), and the slew and clocks checks of sign-off on the 1.1
+       block
+   * - 24
+     - The exact check of finding 21 counts the commands seen since the clear. A command is counted at its grant and
+       leaves the port later, and up to six commands of a channel can be between grant and port. Suppose six
+       commands wait for ``chN_cmd_ready`` when the channel is cleared, and the ready then rises with no new request.
+       At quiescence the grant count is 0, while the bench has seen six commands since the clear.
+     - minor
+     - The exact check is made only when the channel was idle across the clear and across the read. Otherwise the
+       bench checks each count within six of the commands seen between the clear and the read, by the windows given
+       in the Huaraz-SCH interface specification, section Channel statistics (release 1.1).
+     - bench run stats (a clear under traffic, and one at quiescence)
+   * - 25
+     - The count registers step by a plain 32-bit increment. Synthesis builds it as a chain of 26 gates, which takes
+       about 1.3 ns at SS, and the first ECO trial missed ``mclk`` on it by over 500 ps.
+     - serious
+     - Each byte steps when the bytes below it are all ones, and three registered flags per count hold which are,
+       taken from the next count. The deepest path from a count register is 12 gates.
+     - setup at SS in the ECO stage and in sign-off of the 1.1 block, unit bench chq_stats (carries out of every bit)
+   * - 26
+     - A new leaf buffer hung straight on the net above the queue 1 leaves, or two levels up, puts its input wire
+       across the queue on that net. It slowed released flops of queue 1 to 360.9 ps of insertion, and the port
+       registers of ``mclk`` spread 33.5 ps from their mean.
+     - serious
+     - A driver beside the driver of the feed net takes the new branch, so the released tree gains one input pin and a
+       short stub. The choice of feed and leaf size counts any later released flop at twice its delay.
+     - the clock check of the 1.1 block (insertion 340.4 ps, port spread 22.9 ps)
+
+Three more cases were worked through the patched RTL and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Case
+     - Outcome in the patched RTL
+     - Covered by
+   * - A read, a clear and a grant close together. Packets are taken one at a time, so a read and a clear never
+       share a cycle.
+     - A read taken in cycle ``c`` misses the grant decided in cycle ``c - 1``, which the next read shows. A clear
+       taken in cycle ``c`` counts that grant after the clear, so the counts become 1 and its hit bit.
+     - bench runs stats_same_cycle and stats_back_to_back, unit bench chq_stats (wrap and same-cycle clear)
+   * - ``h_rst_m`` while a clear waits at the ingress head
+     - ``cfg_valid`` is 0 while the ingress read side is in reset, so neither the clear request nor the acceptance
+       can rise, and the head is flushed. A clear taken at an earlier edge has taken effect, and only its response can
+       be lost. No clear takes effect twice.
+     - bench run stats_hreset_pending
+   * - A clear behind a response that egress has not yet taken
+     - The clear request carries ``!rsp_valid``, so no queue or kernel sees a clear, and none is woken, until the
+       packet can be taken. The clear then waits for the wake-up, if its region sleeps, and takes effect at the edge
+       that takes it.
+     - bench run stats_back_to_back

@@ -6,6 +6,9 @@ Huaraz-SCH schedules the DRAM requests of one instance of the pooled-memory cont
 ``mclk``. This page gives everything that is seen at the ports and in the configuration registers. A testbench built
 from this page alone must be able to check the block.
 
+The page describes release 1.1. Release 1.0 is the same block without what is marked as release 1.1 (the channel
+statistics registers and the clear of ``KERNEL_ERRORS``). Nothing else at the ports differs between the two.
+
 Clocks and resets
 -----------------
 
@@ -289,6 +292,7 @@ Configuration registers
 
 A configuration packet is a host request with window ``5'h1F``. Each gets one response: kind 2 with the register's
 value for a read, kind 3 for a write. Unlisted registers read as 0 and ignore writes. Fields not listed read as 0.
+In release 1.0, indices 0x05 and 0x06 are unlisted, and ``KERNEL_ERRORS`` ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -297,52 +301,78 @@ value for a read, kind 3 for a write. Unlisted registers read as 0 and ignore wr
      - Name
      - Access
      - Fields (reset value)
+     - Release
    * - 0x00
      - ``ID``
      - R
      - 64'h4855_4152_415A_0001
+     - 1.0
    * - 0x01
      - ``CONTROL``
      - RW
      - [7:0] ``hold_cycles`` (16), [15:8] ``starve_limit`` (8, 0 acts as 1)
+     - 1.0
    * - 0x02
      - ``THROTTLE``
      - RW
      - [9:0] ``rate_max`` (256), [19:10] ``rate_min`` (16; 0 is stored as 1), [35:20] ``latency_target`` (200),
        [39:36] ``gain_shift`` (2), [47:40] ``bucket_depth`` (8, 0 acts as 1), [51:48] ``avg_shift`` (4, 0 acts as 1)
+     - 1.0
    * - 0x03
      - ``THROTTLE_STATUS``
      - R
      - [15:0] average host read latency, [25:16] current token rate
+     - 1.0
    * - 0x04
      - ``OUTSTANDING``
      - R
      - [7:0] outstanding host requests of channel 0, [15:8] of channel 1
+     - 1.0
+   * - 0x05
+     - ``CH0_STATS``
+     - R, a write clears
+     - [31:0] grants of channel 0 (0), [63:32] those grants that were row hits (0). See Channel statistics.
+     - 1.1
+   * - 0x06
+     - ``CH1_STATS``
+     - R, a write clears
+     - The same for channel 1
+     - 1.1
    * - 0x10 to 0x13
      - ``DESC_WORD0`` to ``DESC_WORD3``
      - RW
      - Words 0 to 3 (bits 63:0 to 255:192) of the descriptor assembly register (0)
+     - 1.0
    * - 0x14
      - ``DESC_COMMIT``
      - W
      - [5:0] descriptor index. Writes the assembly register into the descriptor table.
+     - 1.0
    * - 0x15
      - ``LAUNCH``
      - W
      - [1:0] generator, [13:8] descriptor index. Starts the generator on the descriptor. A launch of a busy generator,
        or of a descriptor that another busy generator runs, is dropped and counted in ``KERNEL_ERRORS``.
+     - 1.0
    * - 0x16
      - ``KERNEL_ERRORS``
-     - R
-     - [15:0] dropped launches, [31:16] dropped engine results (each count stops at 16'hFFFF)
+     - R, a write clears (R in 1.0)
+     - [15:0] dropped launches, [31:16] dropped engine results (each count stops at 16'hFFFF). A write, whatever its
+       data, clears both counts.
+     - 1.0, write-to-clear 1.1
    * - 0x18 to 0x1B
      - ``GEN_STATUS0`` to ``GEN_STATUS3``
      - R
      - [0] busy, [1] filter, [7:2] descriptor id, [23:8] reads issued, [39:24] reads completed, [55:40] results staged
+     - 1.0
    * - 0x1C to 0x1F
      - ``GEN_WRITES0`` to ``GEN_WRITES3``
      - R
      - [15:0] kernel writes completed
+     - 1.0
+
+Configuration packets are taken from the ingress head one at a time and in the order of the request port, each only
+while the response of the one before it has left the configuration unit.
 
 Descriptor
 ~~~~~~~~~~
@@ -372,3 +402,94 @@ share the kernel queues round robin. The counts in ``GEN_STATUS`` and ``GEN_WRIT
 the generator and keep their last values after it has finished. A launch of a type 0 or 3 descriptor leaves them as they
 were. A result of a filter descriptor is written back as described under the engine
 result port.
+
+Channel statistics (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 gives firmware no view of how well a channel schedules, so ``CONTROL.starve_limit`` and the throttle are
+set without the row-hit rate that they depend on. Release 1.1 counts the grants of each channel and those of them that
+were row hits, in ``CH0_STATS`` and ``CH1_STATS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - grants
+     - Grants of the channel, host and kernel entries alike
+   * - 63:32
+     - hits
+     - Those grants that were row hits
+
+Every grant becomes exactly one command on ``chN_cmd`` unless ``mrst_n`` intervenes, and a grant is counted as a hit
+exactly when its command carries ``hit`` = 1. Both counts wrap modulo 2\ :sup:`32` and never saturate.
+Firmware should take the difference of two reads modulo 2\ :sup:`32`, which needs no clear. The reads must come less
+than 2\ :sup:`32` ``mclk`` cycles apart, about 4.77 s at one grant per cycle (a channel's maximum).
+
+A read returns both counts of its register from one cycle, the cycle in which the packet is taken from the ingress
+head. They never mix two cycles, so the hits always belong to the grants counted beside them. A sleeping queue's
+counts hold still, and a read does not wake it.
+
+A write of ``CH0_STATS`` or ``CH1_STATS``, whatever its data, clears both counts of that register. The write waits at
+the ingress head until the channel queue's clock runs, and it wakes a sleeping queue itself, so a clear is never lost.
+A write of ``KERNEL_ERRORS`` waits for the kernel engine's clock and wakes it in the same way. In both cases the
+requests behind the write wait with it, and the wait is the wake-up of a gated region (see Regional clock gating).
+
+The clear takes effect at the end of the cycle in which the packet is taken. A grant decided in cycle ``g`` is
+counted at edge ``g + 2``. With the packet taken in cycle ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet in cycle ``c``
+     - Grants decided up to cycle ``c - 2``
+     - A grant decided in cycle ``c - 1``
+     - Grants from cycle ``c`` on
+   * - Read of ``CHn_STATS``
+     - In the value returned
+     - Not in it, in the next read
+     - Not in it
+   * - Clear of ``CHn_STATS``
+     - Cleared
+     - Counted after the clear, so the counts become 1 and its hit bit
+     - Counted after the clear
+
+For ``KERNEL_ERRORS`` the error counts are 0 after the edge that ends cycle ``c``, and an error in cycle ``c`` is not
+counted.
+
+The kind 3 response of a clear is written at the edge at which the clear takes effect, so it leaves after the clear.
+Since packets are taken in the order of the request port, a read that follows the clear on the request port returns
+only grants counted from the clear on, whether or not it was sent before the clear's response arrived. An ``hrst_n``
+reset is the one exception, as the table of resets below shows.
+
+The ingress head and the grant are not seen at the ports, and a command leaves ``chN_cmd`` some cycles after its grant.
+At most six commands of a channel are between their grant and the port at any time. A testbench at the ports
+therefore checks a read that follows a clear against two windows. Let ``L`` be the commands seen on ``chN_cmd`` from
+the clear's response to the read's request, and ``H`` those seen from the clear's request to the read's response.
+The grant count lies between ``L - 6`` and ``H + 6``, and the hit count between the same bounds taken over the hit
+bits of those commands. When the channel stays idle (no entry queued, every command transferred) from
+the clear's request to its response and again from the read's request to its response, each count equals exactly
+the commands or hit bits seen between the two.
+
+What the resets do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Counts
+     - A clear waiting at the ingress head
+     - A clear already taken
+   * - ``mrst_n``
+     - All cleared, error counts too
+     - Lost with its packet, no response
+     - Counts cleared anyway
+   * - ``hrst_n`` alone
+     - Unchanged, like every other ``mclk`` register of the configuration
+     - Discarded with the ingress FIFO. It never takes effect and gets no response.
+     - Has taken effect. Its response may be discarded with the other responses in progress.
+
+A clear takes effect once or not at all. A clear whose response an ``hrst_n`` reset discarded may or may not have
+taken effect, and sending it again is harmless.

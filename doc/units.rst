@@ -2,7 +2,8 @@ Units and their boundaries
 ==========================
 
 The block is one flat level, ``huaraz_sch``, built from the units below. This page gives the signals between them and
-their cycle relations. The ports, registers and visible behaviour are in the interface specification.
+their cycle relations. The ports, registers and visible behaviour are in the interface specification. The page
+describes release 1.1, whose channel statistics are marked as such. Release 1.0 has none of that logic.
 
 All logic is clocked on the rising edge. Every register has a synchronous reset or none, since the kit's scan flops have
 no asynchronous reset. ``m_rst`` and ``h_rst`` are registered, active high, synchronous resets of the ``mclk`` and
@@ -145,7 +146,8 @@ Kernel engine (``u_kernel``)
 Descriptor table ``u_desc`` (64x256 SRAM), the 256-bit assembly register, four address generators, the result input
 register and the result address counters. ``desc_ready`` is the engine's readiness AND ``region_open``. ``desc_op`` is
 0 for a word write (``desc_word``), 1 for a commit and 2 for a launch, with ``desc_data`` as the configuration write
-data. ``kernel_status`` is the value of the status register ``status_index`` (combinational). A commit writes
+data. ``kernel_status`` is the value of the status register ``status_index`` (combinational). In release 1.1,
+``desc_clear`` beside ``desc_valid`` clears the error counts (see Channel statistics). A commit writes
 ``u_desc`` and a launch reads it in the ``desc_*`` handshake cycle, so its one port needs no arbiter. The generator
 starts in the next cycle from the SRAM output and keeps its own copy of the fields.
 
@@ -164,12 +166,83 @@ Configuration (``u_config``) and egress (``u_egress``)
 Ungated. ``u_config`` holds the registers of the interface specification and answers each packet once on ``rsp_*``
 (egress input 2). It takes a new packet only when its response register is free. While ``h_rst_m`` is 1 it discards
 its pending response and any read in progress. Descriptor writes and launches go to the kernel on ``desc_*``, and the
-packet's acknowledge waits for ``desc_ready``.
+packet's acknowledge waits for ``desc_ready``. In release 1.1 a clear of a statistics register or of
+``KERNEL_ERRORS`` waits in the same way for the region that it clears.
 
 ``u_egress`` writes one response per cycle into its FIFO, round robin over its three inputs, on two 32x46 register
 files (``u_rf_lo`` bits 45:0, ``u_rf_hi`` bits 91:46; write on ``mclk``, read on ``hclk``). Its inputs are ready only
 while the FIFO has room and neither domain is in reset. The register files' output registers drive ``host_rsp_hdr``
 directly, and a new read is issued in the cycle in which the held response leaves.
+
+Channel statistics (release 1.1)
+--------------------------------
+
+Release 1.1 puts the statistics logic in two units of its own and joins them to the 1.0 logic through a few gates. We
+kept the 1.0 cones as they were, because the change is made as an ECO on the routed 1.0 block, and a rewritten cone
+would have to be placed again on whatever sites are left.
+
+``u_stats`` in each channel queue (``huaraz_chq_stats``) holds the grant count and the hit count, 32 bits each, in 64
+flops on the queue's regional clock. At each edge the grant count adds ``grant_valid_q`` and the hit count adds
+``grant_valid_q & grant_hit_q``, modulo 2\ :sup:`32`. These are the grant stage registers, set for the one cycle after
+each grant and read by command formation, so the counts agree with the hit bits of the commands and the grant loop
+gains no logic. A byte of a count steps when every byte below it is all ones, and three registered flags per count
+say which of the lower bytes are, taken from the next count. The carry into the top byte is then an AND of three
+flags, where a plain 32-bit increment put 26 gates between the count registers and missed 900 MHz by 500 ps in the
+first ECO trial. A unit holds 70 flops.
+The counts leave the queue as ``stats_counts`` (hits in 63:32, grants in 31:0). The clear
+input is ``stats_clear & region_open``. It loads the counts with the grant stage alone, ``{31'd0, grant_valid_q}`` and
+``{31'd0, grant_valid_q & grant_hit_q}``, so a grant in the grant stage at the clearing edge is counted after the
+clear.
+
+A clear is a transfer into a gated region like any other. ``u_config`` raises ``stats_clear_valid[N]`` while a write
+of ``CH0_STATS`` or ``CH1_STATS`` is at the ingress head and the response register is free
+(``cfg_valid & cfg_write & !rsp_valid`` and the index), and its ready is ``region_open[N]``. The valid is ORed into
+``region_busy`` of that queue, so a sleeping queue's enable register is set at the next edge and ``region_open``
+follows. The packet's acceptance ``cfg_ready`` holds ``stats_accept``, which is 0 while a clear write waits for a
+region that is not open. So the handshake completes exactly in the cycle in which ``u_config`` takes the packet, and
+the queue applies the clear at that edge and no other. The response register is written at the same edge.
+
+The clear of ``KERNEL_ERRORS`` goes to the kernel on ``desc_clear``, beside ``desc_valid`` and ``desc_op``, with
+``desc_ready`` (the kernel's ``region_open``) as its ready. ``desc_clear`` is ORed into the kernel's ``region_busy``.
+In ``u_kernel``, ``desc_clear & region_open`` sets ``launch_drops`` and ``result_drops`` to 0 and wins over an
+increment of the same cycle.
+
+``u_stats`` in ``u_config`` (``huaraz_config_stats``) has no flops. It decodes the indices 0x05, 0x06 and 0x16 into
+the clear requests, forms ``stats_accept``, and selects the counts of the addressed queue for a read. A read needs no
+handshake, because a sleeping queue's counts hold still. ``response_data`` takes the selected 64 bits at the edge that
+takes the packet, straight from the queue's flops.
+
+The gates that join the new units to the 1.0 logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Gate
+     - 1.0 signal
+   * - ``huaraz_sch``
+     - OR of ``stats_clear_valid[N]``
+     - ``region_busy`` of channel queue N
+   * - ``huaraz_sch``
+     - OR of ``desc_clear``
+     - ``region_busy`` of the kernel engine
+   * - ``u_config``
+     - AND of ``stats_accept``
+     - ``cfg_ready``
+   * - ``u_config``
+     - 2:1 mux of 64 bits, selected for indices 0x05 and 0x06
+     - ahead of ``response_data``
+   * - ``u_kernel``
+     - clear term on ``desc_clear & region_open``
+     - ``launch_drops``, ``result_drops``
+
+``m_rst`` clears the counts. The statistics units do not see ``h_rst_m``. While it is 1, ``cfg_valid`` is 0 because
+the ingress read side is in reset, so no clear request rises, and a clear still in the head is flushed with it before
+it can start.
+
+The counters sit behind the queues' regional gates, so the gated share of ``mclk`` flops stays above 90%. The 1.1
+block has 13,446 gated of 14,783 ``mclk`` flops (91.0%, the clock check of run R11). The same 140 flops in the ungated
+configuration unit would give 13,306 of 14,783, 90.0%.
 
 Memory wrappers
 ---------------
