@@ -24,7 +24,7 @@ include eco/stats.mk
 .DEFAULT_GOAL := all
 
 .PHONY: ci
-.PHONY: all floorplan pdn scan place cts route eco finish gds handoff signoff picture doc-picture check-place check-place-selftest \
+.PHONY: all floorplan pdn scan place cts route eco finish gds handoff signoff signoff-released picture doc-picture check-place check-place-selftest \
         check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest FORCE
 
 all: place
@@ -183,14 +183,17 @@ handoff: $(HANDOFF_VIEWS)
 # Release 1.0, then release 1.1 (eco/stats.mk). SIGNOFF_ARGS=--record renews the 1.0 rows of runs/signoff.csv, and
 # SIGNOFF_STATS_ARGS those of 1.1. The own checks read the finished blocks.
 SIGNOFF_ARGS ?=
-signoff: $(LAYOUT)/final.gds handoff
+signoff:
+	@$(MAKE) signoff-released; released=$$?; $(MAKE) signoff-stats; stats=$$?; \
+	    echo "release 1.0 exit $$released, release 1.1 exit $$stats"; test $$released -eq 0 -a $$stats -eq 0
+
+signoff-released: $(LAYOUT)/final.gds handoff
 	@mkdir -p build/signoff
 	@signoff run signoff/huaraz_sch.toml -j 4 $(SIGNOFF_ARGS) | tee build/signoff/huaraz_sch.log; verdict=$${PIPESTATUS[0]}; \
 	    $(MAKE) -k CLOCK_STAGE=final POWER_STAGE=final TARGETS_STAGE=final \
 	        check-clocks clock-trunk check-scan check-reset-x check-power check-targets check-floorplan \
 	        check-handoff-sdc check-handoff-liberty; own=$$?; \
-	    echo "sign-off exit $$verdict, own checks exit $$own"; \
-	    $(MAKE) signoff-stats; stats=$$?; test $$verdict -eq 0 -a $$own -eq 0 -a $$stats -eq 0
+	    echo "sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
 
 # Checks and pictures
 check-floorplan: $(LAYOUT)/4_place.odb
