@@ -110,6 +110,17 @@ the table.
      - 0
      - 12,755
 
+   * - R10 release 1.0.1, patience 3, release bars
+     - a1c8cc1
+     - GDS, full sign-off twice (PASS)
+     - 89,144
+     - +38.7
+     - 0
+     - +9.8
+     - 0 edges
+     - 0
+     - 12,755
+
 ``runs/signoff.csv`` holds the main figures of R08, written by ``make signoff SIGNOFF_ARGS=--record``; sign-off's
 record check compares each later full run with it.
 
@@ -124,3 +135,4 @@ record check compares each later full run with it.
    r07_sram_clocks
    r08_run_of_record
    r09_release
+   r10_release_1_0_1

@@ -63,6 +63,22 @@ checks passed, the lock and the comparison with R08's record included, and every
 The hand-off views are those of `make handoff` (integration notes, section Hand-off views). What stays open is listed
 under Targets above and in the specification's section Status.
 
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with a sign-off that completes on a slower host. The only change is `patience = 3` in
+`signoff/huaraz_sch.toml`, which gives every tool of the sign-off command three times its default time-out of 60
+minutes: the timing audit runs single-threaded for about 30 minutes here, and had not finished after an hour on a host
+two to three times slower. The constraints were not changed, since the audit's time goes into one path search per port
+for each of the 2,021 ports, so the hand-off views are those of 1.0. The design, its netlist and its layout are those of
+1.0: the flow's inputs are unchanged, two builds of the release commit gave the same DEF and netlist checksums, and
+sign-off's record check found all 44 of R08's recorded figures within 2%.
+
+Release 1.0.1 is commit a1c8cc1. Run R10 signed it off from a clean clone beside the project on a host with 15 cores:
+`make signoff` in 55 minutes and then `make signoff SIGNOFF_ARGS=--release` in 52 minutes, both SIGNOFF PASS with 29
+checks passed and every own check passing ([runs/r10_release_1_0_1.rst](runs/r10_release_1_0_1.rst)). A full
+`make signoff` of 1.0 takes about 55 minutes on that host (now followed by release 1.1's, see below); start it in the
+background.
+
 ## Using it
 
 The tools the project needs are installed on the build machine: the `signoff` command (the sign-off), the synthesis,
