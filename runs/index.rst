@@ -121,6 +121,17 @@ the table.
      - 0
      - 12,755
 
+   * - R11 release 1.1, first full ECO runs (trial 4)
+     - fab14d5 (trials before it uncommitted)
+     - GDS, sign-off frozen, equiv, rtl; own checks (PASS)
+     - 90,293
+     - +43.4 (flow)
+     - 0
+     - +13.5 (flow)
+     - not read
+     - 0 (router)
+     - 12,892
+
 ``runs/signoff.csv`` holds the main figures of R08, written by ``make signoff SIGNOFF_ARGS=--record``; sign-off's
 record check compares each later full run with it.
 
@@ -136,3 +147,4 @@ record check compares each later full run with it.
    r08_run_of_record
    r09_release
    r10_release_1_0_1
+   r11_first_eco
