@@ -130,7 +130,7 @@ the table.
      - +13.5 (flow)
      - not read
      - 0 (router)
-     - 12,892
+     - 12,880
 
 ``runs/signoff.csv`` holds the main figures of R08, written by ``make signoff SIGNOFF_ARGS=--record``; sign-off's
 record check compares each later full run with it.
