@@ -190,9 +190,15 @@ class ChangeList:
                           f'{{{" ".join(f"{p} {{{value}}}" for p, value in inputs.items())}}}')
 
 
+def escaped(name):
+    """A name as the database keeps those read from Verilog, with its brackets escaped."""
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
 def unit_cells(changes, module_text, prefix, ports, scan_flops):
     """Instances of a unit's netlist, renamed under its instance path, with its ports on the given nets."""
     for name, (cell, pins) in read_instances(module_text[module_text.index(');') + 2:]).items():
+        name = escaped(name)
         connected = {}
         for pin, net in pins.items():
             if net in ports:
@@ -200,7 +206,7 @@ def unit_cells(changes, module_text, prefix, ports, scan_flops):
             elif net in ("1'b0", "1'b1"):
                 connected[pin] = net
             else:
-                connected[pin] = f'{prefix}.{net}'
+                connected[pin] = f'{prefix}.{escaped(net)}'
         flop = re.match(r'DFFHQNx(\d+)_ASAP7_75t_(\w+)$', cell)
         if flop:
             cell = f'SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}'
