@@ -90,9 +90,12 @@ puts "stats: [llength $added] cells from the change list"
 
 # First places
 # Each new cell goes to the mean place of the placed cells that it joins, and the units' inner cells follow
-# their neighbours over a few rounds.
+# their neighbours over a few rounds. A counter unit doesn't follow the configuration unit's read mux, which its
+# counts feed, so that the mux doesn't draw it out of the queue and spread its clock leaves.
 proc neighbours {inst {fanout 40}} {
     set places {}
+    set queue {}
+    regexp {^(u_chq\d)\.u_stats\.} [$inst getName] -> queue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![found $net] || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > $fanout} {
@@ -100,6 +103,9 @@ proc neighbours {inst {fanout 40}} {
         }
         foreach other [$net getITerms] {
             set cell [$other getInst]
+            if {$queue ne {} && [string match u_config.* [$cell getName]]} {
+                continue
+            }
             if {$cell ne $inst && [$cell getPlacementStatus] in {PLACED LOCKED FIRM}} {
                 lappend places [$cell getLocation]
             }
@@ -271,12 +277,30 @@ foreach queue {0 1} {
     set leaf [[driver $leaf_net] getInst]
     set feed [[$leaf findITerm A] getNet]
 
-    # Two leaves, each for the flops on one side of the median
+    # Two leaves, each for one of two clusters of the flops: split at the median x, then moved to the nearer
+    # centre a few times
     set pins [lsort -integer -index 1 [lmap iterm [clock_pins [net_named eco_stats_clock_$queue]] {
-        list $iterm [lindex [place_of [$iterm getInst]] 0]
+        concat [list $iterm] [place_of [$iterm getInst]]
     }]]
     set half [expr {[llength $pins] / 2}]
-    foreach side {0 1} range [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    set groups [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
+    for {set round 0} {$round < 5} {incr round} {
+        set centres [lmap group $groups {
+            set x 0
+            set y 0
+            foreach item $group {
+                incr x [lindex $item 1]
+                incr y [lindex $item 2]
+            }
+            list [expr {$x / max(1, [llength $group])}] [expr {$y / max(1, [llength $group])}]
+        }]
+        set groups {{} {}}
+        foreach item $pins {
+            set near [expr {[gap [lrange $item 1 2] [lindex $centres 0]] <= [gap [lrange $item 1 2] [lindex $centres 1]] ? 0 : 1}]
+            lset groups $near [concat [lindex $groups $near] [list $item]]
+        }
+    }
+    foreach side {0 1} range $groups {
         set net [net_named eco_stats_clock_${queue}_$side]
         $net setSigType CLOCK
         set x 0
@@ -320,6 +344,14 @@ proc latest_arrival {iterms} {
     return $latest
 }
 
+proc worst_slew {iterms} {
+    set worst 0.0
+    foreach iterm $iterms {
+        set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max_rise])}]
+    }
+    return $worst
+}
+
 proc mean_arrival {iterms} {
     set total 0.0
     foreach iterm $iterms {
@@ -327,6 +359,7 @@ proc mean_arrival {iterms} {
     }
     expr {$total / [llength $iterms]}
 }
+set leaf_slew_limit 55.0
 foreach item $clock_buffers {
     lassign $item queue buffer leaf_net net driver_cell
     set released_pins {}
@@ -349,6 +382,7 @@ foreach item $clock_buffers {
         lappend feeds [[[$upper getInst] findITerm A] getNet]
     }
     set best {}
+    set tried {}
     foreach feed $feeds {
         [$driver_cell findITerm A] disconnect
         [$driver_cell findITerm A] connect $feed
@@ -359,22 +393,38 @@ foreach item $clock_buffers {
             if {![found $master]} continue
             $buffer swapMaster $master
             estimate_parasitics -placement
+            # A leaf too weak for sign-off's clock slew limit (60 ps at TT) is passed over: the estimate at SS must
+            # stay under 55 ps. Where no size does, the one with the least slew is kept.
+            set slew [worst_slew $new_pins]
             # A later released flop costs twice its delay.
             set miss [expr {abs([mean_arrival $new_pins] - $target) \
                 + 2 * max(0.0, [latest_arrival $released_pins] - $released_latest)}]
+            lappend tried [list $slew $miss $master $feed]
+            if {$slew > $leaf_slew_limit} {
+                continue
+            }
             if {$best eq {} || $miss < [lindex $best 0]} {
                 set best [list $miss $master $feed]
             }
         }
+    }
+    if {$best eq {}} {
+        # Of the choices within 3 ps of the least slew, the one nearest the mean arrival
+        set least [lindex [lsort -real -index 0 $tried] 0 0]
+        set near [lmap choice $tried { if {[lindex $choice 0] <= $least + 3.0} { set choice } else continue }]
+        lassign [lindex [lsort -real -index 1 $near] 0] slew miss master feed
+        puts [format "stats: no size of %s keeps the clock slew under %.0f ps; %.1f ps is kept (least %.1f ps)" \
+            [$buffer getName] $leaf_slew_limit $slew $least]
+        set best [list $miss $master $feed]
     }
     [$driver_cell findITerm A] disconnect
     [$driver_cell findITerm A] connect [lindex $best 2]
     lassign [place_of [[driver [lindex $best 2]] getInst]] fx fy
     $driver_cell setLocation $fx $fy
     $buffer swapMaster [lindex $best 1]
-    puts [format "stats: queue %d leaf buffer %s %s fed from %s, cost %.1f ps against the %d released flops" \
+    puts [format "stats: queue %d leaf buffer %s %s fed from %s, cost %.1f ps against the %d released flops, slew %.1f ps" \
         $queue [$buffer getName] [[lindex $best 1] getName] [[lindex $best 2] getName] [lindex $best 0] \
-        [llength $released_pins]]
+        [llength $released_pins] [worst_slew $new_pins]]
 }
 
 # Electrical and setup repair of the new logic on placement estimates
