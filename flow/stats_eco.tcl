@@ -147,11 +147,13 @@ foreach inst $added {
 # Scan chains
 # Each unit's flops join the chain that ends nearest to them among those of their own queue, after its last flop,
 # in order of distance. The chain's output moves to the last new flop.
+# The last flop of a chain, and the pin nearest to it from which the path to the port serves the chain alone: that
+# pin moves to the new last flop, so that no function loses its input.
 proc chain_end {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     set net [$bterm getNet]
-    set load $bterm
-    set at_port 1
+    set cut $bterm
+    set private 1
     while 1 {
         set source [driver $net]
         if {![found $source]} {
@@ -159,11 +161,16 @@ proc chain_end {port} {
         }
         set inst [$source getInst]
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            return [list $inst $net $load $at_port]
+            return [list $inst $net $cut]
         }
         set load [$inst findITerm A]
         set net [$load getNet]
-        set at_port 0
+        set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$private && $loads == 1 && [llength [$net getBTerms]] == 0} {
+            set cut $load
+        } else {
+            set private 0
+        }
     }
 }
 
@@ -195,19 +202,19 @@ dict for {unit names} $scan_units {
     set centre [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
     set best {}
     foreach port $chains {
-        lassign [chain_end $port] last net load at_port
+        lassign [chain_end $port] last net load
         if {![string match $unit.* [$last getName]]} {
             continue
         }
         set distance [gap [place_of $last] $centre]
         if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $port $last $net $load $at_port]
+            set best [list $distance $port $last $net $load]
         }
     }
     if {$best eq {}} {
         error "stats: no chain ends on a flop of $unit"
     }
-    lassign $best distance port last net load at_port
+    lassign $best distance port last net load
     set enable [[$last findITerm SE] getNet]
     set enable_buffer [stats_cell BUFx4_ASAP7_75t_R eco_stats_scan_enable_$unit \
         [list A [$enable getName] Y eco_stats_scan_enable_${unit}_y]]
@@ -230,6 +237,7 @@ dict for {unit names} $scan_units {
     }
     set tail [[$previous findITerm QN] getNet]
     dict set appended $port [lmap flop $order { plain_name $flop }]
+    dict set touched [[$load getNet] getName] 1
     $load disconnect
     $load connect $tail
     dict set touched [$net getName] 1
