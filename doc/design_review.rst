@@ -210,7 +210,7 @@ Change 1.1 (channel statistics)
 Release 1.1 adds the channel statistics registers and the clear of ``KERNEL_ERRORS`` to the released block. Cases were
 worked through the change request for release 1.1 against the released interface and unit specifications, and four
 serious faults came out (20 to 23). The change was fixed for each. Working the hazards of the change through the
-patched RTL gave one more finding (24), and the first ECO trials two more (25 and 26).
+patched RTL gave one more finding (24), and the first ECO trials and runs three more (25 to 27).
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +281,13 @@ patched RTL gave one more finding (24), and the first ECO trials two more (25 an
      - A driver beside the driver of the feed net takes the new branch, so the released tree gains one input pin and a
        short stub. The choice of feed and leaf size counts any later released flop at twice its delay.
      - the clock check of the 1.1 block (insertion 340.4 ps, port spread 22.9 ps)
+   * - 27
+     - The counters join a chain after its last flop, and the pin that fed the chain's output moves to the new last
+       flop. On some chains the first inverter after the last flop also feeds function, so moving its input cut that
+       function off: 720 registers of channel queue 0 differed from the 1.1 synthesis.
+     - serious
+     - Only the pin nearest the flop from which the path serves the port alone is moved.
+     - sign-off's ``equiv`` check of the 1.1 block, and the power check's workload run (which saw a false row hit)
 
 Three more cases were worked through the patched RTL and hold.
 

@@ -153,7 +153,7 @@ Hand-off views
 into ``build/handoff/``. ``make stats-handoff`` writes those of release 1.1 from the ECO's finished database into
 ``build/stats/handoff/``, with the same file names. Release 1.1 has the ports, pins, outline and power pins of 1.0, so
 its LEF is 1.0's to the byte, and its scan chain file lists 140 more flops, 70 at the end
-of each of chains 38 and 42 (382 flops each). Its netlist, SPEF, Liberty and SDC are those of the 1.1 block. Timing
+of one chain of each channel queue (382 flops each). Its netlist, SPEF, Liberty and SDC are those of the 1.1 block. Timing
 views exist for the two corners that sign-off times, SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
 
 .. list-table::

@@ -77,9 +77,14 @@ STATS_MAKE = $(MAKE) -k LAYOUT=$(STATS_LAYOUT) DESIGN_JSON=$(STATS_DESIGN) SYNTH
 
 .PHONY: stats-handoff stats-checks signoff-stats check-scan-stats check-floorplan-stats
 
-stats-handoff: $(STATS_LAYOUT)/final.gds
+# The sub-make takes the finished 1.1 block as given (-o), so the views are written afresh whenever it changes.
+stats-handoff: $(STATS)/handoff.done
+
+$(STATS)/handoff.done: $(STATS_LAYOUT)/final.gds
+	@rm -rf $(STATS)/handoff $(STATS)/handoff_work
 	@cp $(LAYOUT)/1_floorplan.def $(STATS_LAYOUT)/1_floorplan.def
 	$(STATS_MAKE) handoff
+	@touch $@
 
 check-scan-stats: $(STATS_LAYOUT)/final.def
 	@$(call scan_shift,$(STATS_LAYOUT)/final.v,$(STATS_LAYOUT)/scan_chains.txt,$(STATS)/scan_shift)

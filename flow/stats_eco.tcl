@@ -145,32 +145,26 @@ foreach inst $added {
 }
 
 # Scan chains
-# Each unit's flops join the chain that ends nearest to them among those of their own queue, after its last flop,
-# in order of distance. The chain's output moves to the last new flop.
-# The last flop of a chain, and the pin nearest to it from which the path to the port serves the chain alone: that
-# pin moves to the new last flop, so that no function loses its input.
-proc chain_end {port} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set net [$bterm getNet]
-    set cut $bterm
-    set private 1
+# Each unit's flops join the chain that starts nearest to them among those of their own queue, ahead of its first
+# flop, in order of distance. Only the first flop's scan input moves, which feeds nothing else.
+proc chain_start {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
     while 1 {
-        set source [driver $net]
-        if {![found $source]} {
-            error "stats: no driver on the path of $port"
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list $inst $iterm]
+            }
+            if {[is_repeater $inst]} {
+                set next [[$inst findITerm Y] getNet]
+            }
         }
-        set inst [$source getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            return [list $inst $net $cut]
+        if {$next eq {}} {
+            error "stats: no scan flop on the path from $port"
         }
-        set load [$inst findITerm A]
-        set net [$load getNet]
-        set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
-        if {$private && $loads == 1 && [llength [$net getBTerms]] == 0} {
-            set cut $load
-        } else {
-            set private 0
-        }
+        set net $next
     }
 }
 
@@ -183,10 +177,10 @@ proc gap {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-set appended {}
+set prepended {}
 set chains {}
 foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
         lappend chains [$bterm getName]
     }
 }
@@ -202,67 +196,67 @@ dict for {unit names} $scan_units {
     set centre [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
     set best {}
     foreach port $chains {
-        lassign [chain_end $port] last net load
-        if {![string match $unit.* [$last getName]]} {
+        lassign [chain_start $port] first input
+        if {![string match $unit.* [$first getName]]} {
             continue
         }
-        set distance [gap [place_of $last] $centre]
+        set distance [gap [place_of $first] $centre]
         if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $port $last $net $load]
+            set best [list $distance $port $first $input]
         }
     }
     if {$best eq {}} {
-        error "stats: no chain ends on a flop of $unit"
+        error "stats: no chain starts on a flop of $unit"
     }
-    lassign $best distance port last net load
-    set enable [[$last findITerm SE] getNet]
-    set enable_buffer [stats_cell BUFx4_ASAP7_75t_R eco_stats_scan_enable_$unit \
-        [list A [$enable getName] Y eco_stats_scan_enable_${unit}_y]]
-    set previous $last
+    lassign $best distance port first input
+    set enable [[$first findITerm SE] getNet]
+    stats_cell BUFx4_ASAP7_75t_R eco_stats_scan_enable_$unit [list A [$enable getName] Y eco_stats_scan_enable_${unit}_y]
+
+    # Order from the released first flop backwards, so that the last new flop stands beside it
+    set next $first
     set order {}
     set left $flops
     while {[llength $left]} {
-        set here [place_of $previous]
+        set here [place_of $next]
         set nearest [lindex $left 0]
         foreach flop $left {
             if {[gap [place_of $flop] $here] < [gap [place_of $nearest] $here]} {
                 set nearest $flop
             }
         }
-        lappend order $nearest
-        connect $nearest SI [[[$previous findITerm QN] getNet] getName]
-        connect $nearest SE eco_stats_scan_enable_${unit}_y
-        set previous $nearest
+        set order [linsert $order 0 $nearest]
+        set next $nearest
         set left [lsearch -all -inline -not -exact $left $nearest]
     }
-    set tail [[$previous findITerm QN] getNet]
-    dict set appended $port [lmap flop $order { plain_name $flop }]
-    dict set touched [[$load getNet] getName] 1
-    $load disconnect
-    $load connect $tail
-    dict set touched [$net getName] 1
-    dict set touched [$tail getName] 1
-    puts "stats: [llength $flops] flops of $unit join the chain of $port after [$last getName]"
+    set feed [$input getNet]
+    set previous {}
+    foreach flop $order {
+        if {$previous eq {}} {
+            connect $flop SI [$feed getName]
+        } else {
+            connect $flop SI [[[$previous findITerm QN] getNet] getName]
+        }
+        connect $flop SE eco_stats_scan_enable_${unit}_y
+        set previous $flop
+    }
+    dict set touched [$feed getName] 1
+    connect $first SI [[[$previous findITerm QN] getNet] getName]
+    dict set prepended $port [lmap flop $order { plain_name $flop }]
+    puts "stats: [llength $flops] flops of $unit join the chain of $port ahead of [$first getName]"
 }
 
-# Chain report of the 1.1 block: the 1.0 report with the new flops at the ends of their chains
+# Chain report of the 1.1 block: the 1.0 report with the new flops at the starts of their chains
 set report [open $::env(STATS_CHAINS)]
 set lines [split [string trimright [read $report] \n] \n]
 close $report
 set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
-set port {}
-foreach line [concat $lines [list {chain end}]] {
-    if {[regexp {^chain } $line]} {
-        if {[dict exists $appended $port]} {
-            foreach flop [dict get $appended $port] {
-                puts $report "  $flop"
-            }
-        }
-        if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index clock length input port]} {
-            if {[dict exists $appended $port]} {
-                set line "chain $index $clock [expr {$length + [llength [dict get $appended $port]]}] $input $port"
-            }
-            puts $report $line
+foreach line $lines {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index clock length input output]
+            && [dict exists $prepended $input]} {
+        set added [dict get $prepended $input]
+        puts $report "chain $index $clock [expr {$length + [llength $added]}] $input $output"
+        foreach flop $added {
+            puts $report "  $flop"
         }
     } else {
         puts $report $line

@@ -1,0 +1,96 @@
+R12: run of record of release 1.1, and R13: the 1.0 release bars at the 1.1 commits
+===================================================================================
+
+R12 is the sign-off of release 1.1 from a clean clone beside the project, so that the lock applies: ``make
+signoff-stats SIGNOFF_STATS_ARGS=--record``, which builds the 1.0 block, the patched copy, its synthesis, the ECO
+stage, the finish, the 1.1 hand-off views, then runs ``signoff run signoff/huaraz_sch_stats.toml --record`` and the
+project's own checks on the 1.1 block. It took five attempts, each in a new clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Outcome
+     - Cause and fix
+   * - 1
+     - f093a30
+     - stopped after ``frozen`` failed
+     - the four clock drivers of the new leaves were not listed under ``[frozen] except`` (42a4815)
+   * - 2
+     - 42a4815
+     - stopped after ``parasitics`` and ``slack`` failed
+     - the new cells' names were written to the DEF with bare brackets, which sign-off read as bus bits, so 297
+       nets of the new flops had no parasitics and one scan path read -4.5 ps of hold at FF. The change list now
+       escapes the brackets as the database keeps the names of 1.0 (08b78d8)
+   * - 3
+     - 08b78d8
+     - SIGNOFF FAIL, 28 passed, ``clocks`` failed
+     - clock slew 86.6 ps at TT against 60 ps on 37 clock pins of the new flops, whose leaves had been sized for
+       arrival alone. The leaves now take two clusters of flops, the counters are placed away from the read mux
+       that their counts feed, and a leaf whose estimated slew at SS passes 55 ps is passed over (a4b6781)
+   * - 4
+     - a4b6781
+     - stopped while building
+     - the own checks on the same build in the project's folder failed: the power check's workload run saw a false
+       row hit on channel 0, and ``equiv`` then found 720 registers of channel queue 0 different from the 1.1
+       synthesis. Placed inside their queue, the counters now joined a chain whose first inverter after its last
+       flop also feeds function, and the stitching had moved that inverter's input. It now moves only the part of
+       the path that serves the port alone (2c8a4de)
+   * - 5
+     - 2c8a4de
+     - RESULT_5
+     - 
+
+In attempt 3 every other check passed, among them ``frozen`` (1,149 cells added, none moved, removed or
+resized, 1,733 nets rerouted), ``equiv`` and ``rtl`` against the 1.1 synthesis and RTL, ``slack`` (setup +37.4 ps at
+SS, hold +9.8 ps at FF, both modes), ``drc``, ``lvs``, ``routing``, ``ir``, ``gatesim``, ``mutants``, ``coverage``
+and the goals of the change.
+
+ATTEMPT_4
+
+Worst paths of the classes that the change touched
+--------------------------------------------------
+
+Read on the ECO build of a4b6781 in the project's build folder (the same files as R12's clone) with the flow's
+extraction, both modes, the worse of SS and FF (a script run by hand, not part of make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup (ps)
+     - Hold (ps)
+     - Worst endpoint
+   * - Counters (into and out of the units)
+     - +65.8
+     - +11.6
+     - setup from ``u_chq0.u_stats.grants[25]`` to ``u_chq0.hit_q[20]``; hold the scan path into ``grants[14]``
+   * - Clear into each region (wake-up and hold-count reload)
+     - +65.3
+     - +45.0
+     - ``u_clocking.hold_count[4]``; hold ``hold_count[36]``
+   * - Packet acceptance
+     - +112.9
+     - +129.8
+     - ``u_config.response_data[33]``
+   * - Read mux into ``response_data``
+     - +60.9
+     - +51.1
+     - ``u_config.response_data[3]``
+   * - Error-count clear
+     - +87.3
+     - +69.4
+     - ``u_kernel.result_drops[15]``
+
+The queue 1 tree is covered by the clock check (below).
+
+R13: release 1.0 at the 1.1 commits
+-----------------------------------
+
+The 1.0 part of ``make signoff`` is unchanged by release 1.1. R13 ran it with the release bars from a clean clone of
+08b78d8, beside R12's attempts: ``make signoff-released SIGNOFF_ARGS=--release`` ended in SIGNOFF PASS with 29 checks
+passed, the lock and R08's record (44 figures) among them, and every own check passing, in 3,647 s. The commits after
+08b78d8 change only the ECO stage and records, so that result stands for the 1.0 block of a4b6781.
+
+Not run: the release run of release 1.1 (``SIGNOFF_STATS_ARGS=--release``), for want of time after attempt 4.
