@@ -284,9 +284,11 @@ patched RTL gave one more finding (24), and the first ECO trials and runs three 
    * - 27
      - The counters join a chain after its last flop, and the pin that fed the chain's output moves to the new last
        flop. On some chains the first inverter after the last flop also feeds function, so moving its input cut that
-       function off: 720 registers of channel queue 0 differed from the 1.1 synthesis.
+       function off (720 registers of channel queue 0 differed from the 1.1 synthesis), and moving a later pin left
+       the released path without a load, which the chain file's trace stopped on.
      - serious
-     - Only the pin nearest the flop from which the path serves the port alone is moved.
+     - The counters enter ahead of the first flop of a chain of their queue. Only that flop's scan input moves, which
+       feeds nothing else.
      - sign-off's ``equiv`` check of the 1.1 block, and the power check's workload run (which saw a false row hit)
 
 Three more cases were worked through the patched RTL and hold.

@@ -152,8 +152,8 @@ Hand-off views
 ``make handoff`` writes the views of release 1.0 (and 1.0.1, whose views are the same) from the final routed database
 into ``build/handoff/``. ``make stats-handoff`` writes those of release 1.1 from the ECO's finished database into
 ``build/stats/handoff/``, with the same file names. Release 1.1 has the ports, pins, outline and power pins of 1.0, so
-its LEF is 1.0's to the byte, and its scan chain file lists 140 more flops, 70 at the end
-of one chain of each channel queue (382 flops each). Its netlist, SPEF, Liberty and SDC are those of the 1.1 block. Timing
+its LEF is 1.0's to the byte, and its scan chain file lists 140 more flops, 70 at the start
+of one chain of each channel queue (381 flops each). Its netlist, SPEF, Liberty and SDC are those of the 1.1 block. Timing
 views exist for the two corners that sign-off times, SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
 
 .. list-table::

@@ -1223,6 +1223,11 @@ plan; Measured against the estimates gives the measured figures with their runs.
 The block passed the full sign-off in runs R05, R06 and R08, each from a clean clone, R08 beside the project so that
 the specification's limits were checked against their locked copy. Run R09 passed it again with the release bars.
 
+Release 1.1 (channel statistics) is an ECO on the routed block of release 1.0, with its RTL change as a patch that
+the build applies to a copy (interface specification, section Channel statistics (release 1.1); the units page; the
+design review, section Change 1.1). The 1.0 RTL, scripts and layout stay as released, and the figures on this page
+are those of 1.0 unless they name release 1.1.
+
 The open points of this plan are:
 
 - The block is above the 50,000 cells of the requirements: 117,322 synthesized cells at depth 24 and 76,865 at
