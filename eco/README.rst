@@ -48,10 +48,12 @@ joins, and the inverters that give register outputs in true polarity. The joins 
 * the kernel error counts: an AND with the inverted clear ahead of each bit.
 
 Every released cell is locked and set dont_touch. The new cells start at the mean place of the cells that they join
-and are legalized around the locked ones. The counters' flops join the scan chain that ends nearest to them among
-those of their own queue, after its last flop, and the chain report of 1.1 is written from that of 1.0. Each queue
+and are legalized around the locked ones (a counter unit leaves the configuration unit's read mux out of that mean).
+The counters' flops join the scan chain that starts nearest to them among those of their own queue, ahead of its
+first flop, and the chain report of 1.1 is written from that of 1.0. Each queue
 gets two new leaf buffers for its counters, each behind a driver that stands beside the driver of its feed net, and
-the feed and the leaf size are chosen on placement estimates. Electrical and setup repair of the new logic then runs
+the feed and the leaf size are chosen on placement estimates: the mean arrival of the queue's released flops, no
+later released flop, and an estimated clock slew under 55 ps at SS. Electrical and setup repair of the new logic then runs
 on placement estimates, the touched nets lose their wires and are routed again, and repair on extracted wires ends
 the stage. Equivalence of the result with the 1.1 synthesis is sign-off's ``equiv`` check, and ``frozen`` compares it
 with the routed 1.0 block.
