@@ -132,8 +132,29 @@ the table.
      - 0 (router)
      - 12,880
 
-``runs/signoff.csv`` holds the main figures of R08, written by ``make signoff SIGNOFF_ARGS=--record``; sign-off's
-record check compares each later full run with it.
+   * - R12 release 1.1, run of record (attempt 6)
+     - e23a324
+     - GDS, full sign-off (FAIL: goal nets_rerouted 2,227 > 2,200)
+     - 90,214
+     - +37.3
+     - 0
+     - +9.7
+     - 0 edges
+     - 0
+     - 12,884
+   * - R13 release 1.0 bars at a 1.1 commit
+     - 08b78d8
+     - GDS, full sign-off of 1.0 (PASS)
+     - 89,144
+     - +38.7
+     - 0
+     - +9.8
+     - 0 edges
+     - 0
+     - 12,755
+
+``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
+and those of R12 (``huaraz_sch_stats``); sign-off's record check compares each later full run with them.
 
 .. toctree::
    :maxdepth: 1
@@ -148,3 +169,4 @@ record check compares each later full run with it.
    r09_release
    r10_release_1_0_1
    r11_first_eco
+   r12_release_1_1

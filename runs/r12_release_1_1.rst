@@ -4,7 +4,7 @@ R12: run of record of release 1.1, and R13: the 1.0 release bars at the 1.1 comm
 R12 is the sign-off of release 1.1 from a clean clone beside the project, so that the lock applies: ``make
 signoff-stats SIGNOFF_STATS_ARGS=--record``, which builds the 1.0 block, the patched copy, its synthesis, the ECO
 stage, the finish, the 1.1 hand-off views, then runs ``signoff run signoff/huaraz_sch_stats.toml --record`` and the
-project's own checks on the 1.1 block. It took five attempts, each in a new clone.
+project's own checks on the 1.1 block. It took six attempts, each in a new clone.
 
 .. list-table::
    :header-rows: 1
@@ -35,24 +35,80 @@ project's own checks on the 1.1 block. It took five attempts, each in a new clon
      - the own checks on the same build in the project's folder failed: the power check's workload run saw a false
        row hit on channel 0, and ``equiv`` then found 720 registers of channel queue 0 different from the 1.1
        synthesis. Placed inside their queue, the counters now joined a chain whose first inverter after its last
-       flop also feeds function, and the stitching had moved that inverter's input. It now moves only the part of
+       flop also feeds function, and the stitching had moved that inverter's input. It then moved only the part of
        the path that serves the port alone (2c8a4de)
    * - 5
      - 2c8a4de
-     - RESULT_5
-     - 
+     - stopped while building
+     - the chain file's trace through the 1.1 netlist stopped on the released path to ``scan_out``, left without a
+       load. The counters now enter ahead of the first flop of a chain of their queue, where only that flop's scan
+       input moves; equivalence, frozen and every own check passed on the same build before the run (e23a324)
+   * - 6
+     - e23a324
+     - SIGNOFF FAIL, 28 passed, ``goals`` failed
+     - the change's own goal on rerouted nets: 2,227 against 2,200. Listed in ``signoff/pending``; the bound was
+       not raised
 
 In attempt 3 every other check passed, among them ``frozen`` (1,149 cells added, none moved, removed or
 resized, 1,733 nets rerouted), ``equiv`` and ``rtl`` against the 1.1 synthesis and RTL, ``slack`` (setup +37.4 ps at
 SS, hold +9.8 ps at FF, both modes), ``drc``, ``lvs``, ``routing``, ``ir``, ``gatesim``, ``mutants``, ``coverage``
 and the goals of the change.
 
-ATTEMPT_4
+Attempt 6 is the run of record, started with ``SIGNOFF_STATS_ARGS=--record``, which wrote the 48 figures of
+``huaraz_sch_stats`` into ``runs/signoff.csv``. From its report::
+
+    PASS  frozen       7 of 7 items passed, 291 s
+    PASS  equiv        6 of 6 items passed, 528 s
+    PASS  slack        36 of 36 items passed, 967 s
+    PASS  ir           2 of 2 items passed, 2361 s
+    PASS  gatesim      24 of 24 items passed, 2811 s
+    PASS  clocks       16 of 16 items passed, 2869 s
+    PASS  drc          3 of 3 items passed, 2928 s
+    PASS  mutants      2 of 2 items passed, 3089 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 2227 (at most 2200)
+    SIGNOFF FAIL huaraz_sch_stats (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (R08)
+     - 1.1 (R12)
+   * - Routed standard cells; synthesized cells
+     - 89,144; 76,848
+     - 90,214; 77,479
+   * - Cells added, moved, removed, resized; nets rerouted
+     - 
+     - 1,070, 0, 0, 0; 2,227
+   * - Setup at SS; hold at FF (both modes)
+     - +38.7 ps; +9.8 ps
+     - +37.3 ps; +9.7 ps
+   * - ``mclk`` insertion, skew; port spread (own check)
+     - 339.7 ps, 42.2 ps; 22.4 ps
+     - 340.4 ps, 42.2 ps; 23.1 ps
+   * - Clock slew at TT (sign-off)
+     - 20.5 ps
+     - 50.0 ps
+   * - Gated share of ``mclk`` flops; idle power share
+     - 90.9%; 10.12%
+     - 91.0%; 10.03%
+   * - IR drop VDD, VSS
+     - 1.54%, 1.61%
+     - 1.54%, 1.61%
+   * - Power (sign-off)
+     - 136.0 mW
+     - 136.4 mW
+
+The 1.1 own-check figures are from the same build in the project's folder (``make stats-checks``), which passed every
+check; R12's own checks ran after its sign-off. The rerouted nets are the 1,069 that the change list touches, the
+nets of the repair's 170 or so buffers, and the clock and scan nets of the counters. The goal of 2,200 was set before
+the run as about twice the change list's nets and is kept.
 
 Worst paths of the classes that the change touched
 --------------------------------------------------
 
-Read on the ECO build of a4b6781 in the project's build folder (the same files as R12's clone) with the flow's
+Read on the ECO build of e23a324 in the project's build folder (the same files as R12's clone) with the flow's
 extraction, both modes, the worse of SS and FF (a script run by hand, not part of make):
 
 .. list-table::
@@ -63,24 +119,24 @@ extraction, both modes, the worse of SS and FF (a script run by hand, not part o
      - Hold (ps)
      - Worst endpoint
    * - Counters (into and out of the units)
-     - +65.8
-     - +11.6
-     - setup from ``u_chq0.u_stats.grants[25]`` to ``u_chq0.hit_q[20]``; hold the scan path into ``grants[14]``
+     - +76.2
+     - +12.9
+     - setup ``u_chq0.u_stats.grants[15]`` from ``grant_valid_q``; hold the scan path into ``grants[24]``
    * - Clear into each region (wake-up and hold-count reload)
-     - +65.3
-     - +45.0
+     - +73.1
+     - +44.9
      - ``u_clocking.hold_count[4]``; hold ``hold_count[36]``
    * - Packet acceptance
-     - +112.9
-     - +129.8
-     - ``u_config.response_data[33]``
+     - +114.4
+     - +129.9
+     - ``u_config.response_data[59]``
    * - Read mux into ``response_data``
      - +60.9
      - +51.1
      - ``u_config.response_data[3]``
    * - Error-count clear
      - +87.3
-     - +69.4
+     - +70.8
      - ``u_kernel.result_drops[15]``
 
 The queue 1 tree is covered by the clock check (below).

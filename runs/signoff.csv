@@ -41,3 +41,51 @@ huaraz_sch,setup_slack_ns,0.038708
 huaraz_sch,synth_cells,76848
 huaraz_sch,timed_endpoints,65164
 huaraz_sch,wire_length_um,792067
+huaraz_sch_stats,bench_cycles,5576
+huaraz_sch_stats,bench_cycles_before_slow_read_completes,17
+huaraz_sch_stats,bench_engine_blocked_cycles,839
+huaraz_sch_stats,bench_filter_results_per_cycle,0.4444
+huaraz_sch_stats,bench_grant_rate,1
+huaraz_sch_stats,bench_grant_rate_ch0,1
+huaraz_sch_stats,bench_grant_rate_ch1,1
+huaraz_sch_stats,bench_hit_after_misses,6
+huaraz_sch_stats,bench_idle_end_ns,3958.9
+huaraz_sch_stats,bench_idle_start_ns,625.9
+huaraz_sch_stats,bench_kernel_grants_before_slow_read_completes,16
+huaraz_sch_stats,bench_kernel_grants_in_12_cycles_after_slow_read,9
+huaraz_sch_stats,bench_kernel_grants_rate16_per_2000,125
+huaraz_sch_stats,bench_kernel_rotation_rate,1
+huaraz_sch_stats,bench_kernel_share_ch0,0.562
+huaraz_sch_stats,bench_kernel_share_ch1,0.543
+huaraz_sch_stats,bench_load_end_ns,4507
+huaraz_sch_stats,bench_load_start_ns,1174
+huaraz_sch_stats,bench_middle_average,143
+huaraz_sch_stats,bench_middle_rate,84
+huaraz_sch_stats,bench_random_bank_rate,1
+huaraz_sch_stats,bench_recovered_average,0
+huaraz_sch_stats,bench_recovered_rate,256
+huaraz_sch_stats,bench_rotation_rate,1
+huaraz_sch_stats,bench_starvation_wait_commands_limit1,13
+huaraz_sch_stats,bench_starvation_wait_commands_limit8,20
+huaraz_sch_stats,bench_stats_ch0_grants,1032
+huaraz_sch_stats,bench_stats_ch0_hits,271
+huaraz_sch_stats,bench_stats_ch1_grants,986
+huaraz_sch_stats,bench_stats_ch1_hits,583
+huaraz_sch_stats,bench_stats_same_cycle_hits,6
+huaraz_sch_stats,bench_stats_same_cycle_misses,10
+huaraz_sch_stats,bench_throttled_average,424
+huaraz_sch_stats,bench_throttled_kernel_grants_per_500,41
+huaraz_sch_stats,bench_throttled_rate,8
+huaraz_sch_stats,cell_area_um2,12884.3
+huaraz_sch_stats,core_area_um2,37326.7
+huaraz_sch_stats,die_area_um2,39060.4
+huaraz_sch_stats,excepted_endpoints,120
+huaraz_sch_stats,exceptions,8
+huaraz_sch_stats,hold_slack_ns,0.009724
+huaraz_sch_stats,max_delays_ns,1
+huaraz_sch_stats,period_ns,1.1111
+huaraz_sch_stats,power_mw,136.374
+huaraz_sch_stats,setup_slack_ns,0.037263
+huaraz_sch_stats,synth_cells,77479
+huaraz_sch_stats,timed_endpoints,65724
+huaraz_sch_stats,wire_length_um,822425

@@ -17,7 +17,8 @@ tables in the middle and the FIFOs on the west edge. Its clock nets are drawn in
 **Status: signed off, release 1.0.** `make signoff` from a clean clone of commit 4b6d526 beside the project (run R08)
 ended in SIGNOFF PASS with the specification's limits checked against their locked copy: all 28 checks that apply
 passed in both modes at every corner, with extracted parasitics, and every one of the project's own checks passed
-too. The release run R09 repeated it with the release bars (below). Only SIGNOFF PASS counts as signed off. The RTL is
+too. The release run R09 repeated it with the release bars (below), and R10 signed off release 1.0.1 the same way.
+Release 1.1 (channel statistics, an ECO on this block) is not signed off yet: see its section. Only SIGNOFF PASS counts as signed off. The RTL is
 frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
 ## Targets
@@ -78,6 +79,53 @@ Release 1.0.1 is commit a1c8cc1. Run R10 signed it off from a clean clone beside
 checks passed and every own check passing ([runs/r10_release_1_0_1.rst](runs/r10_release_1_0_1.rst)). A full
 `make signoff` of 1.0 takes about 55 minutes on that host (now followed by release 1.1's, see below); start it in the
 background.
+
+## Release 1.1
+
+Release 1.1 adds a grant count and a row-hit count for each channel at configuration registers 0x05 (`CH0_STATS`)
+and 0x06 (`CH1_STATS`), each cleared by a write, and lets a write clear `KERNEL_ERRORS` (0x16). It is made as a
+functional ECO on the routed 1.0 block, so the chip keeps the floorplan, clock tree and almost all of the routing of
+1.0. The 1.0 RTL and scripts are unchanged and `make` still builds the 1.0 block. The RTL and testbench changes are
+patches in [eco/](eco/README.rst) that make applies to a copy under `build/stats`, and the ECO stage
+(`flow/stats_eco.tcl`) takes the new units from the copy's synthesis into the routed 1.0 database, joins them to the
+1.0 logic through the gates of a change list, places only the new cells, stitches the counters into their queues'
+chains, gives each queue two leaf buffers of its own, routes what changed and repairs on extracted wires. Its
+sign-off configuration is `signoff/huaraz_sch_stats.toml`, with the same locked limits, a `[frozen]` table that
+starts from the routed 1.0 block, and goals on what the change may add and move. The registers are specified in the
+interface specification (section Channel statistics (release 1.1)), the units and joins in the units page, and the
+review of the change in the design review (findings 20 to 27).
+
+**Status: not signed off.** The run of record R12, a clean clone of commit e23a324 beside the project with the lock
+in place, ended in SIGNOFF FAIL with 28 checks passed, `frozen` applied and passing, and one miss: the change's own
+goal on rerouted nets (2,227 against 2,200), which stands in `signoff/pending`, so a run now ends in SIGNOFF OPEN.
+Equivalence with the 1.1 synthesis and RTL, setup, hold, clocks, DRC, LVS, IR drop, gate-level simulation, mutants
+and coverage all passed. The release run with the release bars (`SIGNOFF_STATS_ARGS=--release`) was not made.
+
+| Target | Specification | 1.0 (R08) | 1.1 (R12) |
+|---|---|---|---|
+| Cells (routed standard cells; synthesized) | 100,000 at most synthesized | 89,144; 76,848 | 90,214; 77,479 |
+| Cells added, moved, removed by the ECO | at most 1,800, 0, 0 | - | 1,070, 0, 0 |
+| Nets rerouted by the ECO | at most 2,200 | - | 2,227 (missed, in `signoff/pending`) |
+| Setup, both modes, SS | met | +38.7 ps | +37.3 ps |
+| Hold, both modes, FF | met, +5 ps handed off | +9.8 ps | +9.7 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 339.7 ps, 42.2 ps | 340.4 ps, 42.2 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 22.4 ps | 23.1 ps |
+| mclk flops behind a regional gate | at least 90% | 90.9% | 91.0% (13,446 of 14,783) |
+| Idle power / full load | at most 15% | 10.12% | 10.03% |
+| Static IR drop per rail | at most 2% | VDD 1.54%, VSS 1.61% | VDD 1.54%, VSS 1.61% |
+| Clock slew at the clock pins, TT | at most 60 ps | 20.5 ps | 50.0 ps (a counter leaf) |
+| Scan chain length | at most 400 | 312 | 381 |
+| SLVT share | at most 35% | 4.2% | 4.2% |
+| Mutants caught; lines and branches | 85%, 70% control; 90% | 96.7%, 90%; 99.5%, 98.7% | 96.7%, 90%; 99.5%, 98.7% |
+
+The 1.1 figures are those of run R12 and of the project's own checks on its build
+([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst), [runs/r11_first_eco.rst](runs/r11_first_eco.rst)). The
+layout picture above is 1.0's: the ECO moved no cell, and its 1,070 cells do not show at that scale.
+
+What stays open for 1.1, beside what 1.0 left open: the rerouted-nets goal above; the release run; the 12-run cap of
+sign-off's bench, which makes release 1.1 pack two 1.0 tests into one run and the seven new tests into another
+(`eco/bench_runs.txt`); and one counter leaf of channel queue 0 that no size brings under the flow's slew estimate of
+55 ps (it reads 50.0 ps at TT in sign-off).
 
 ## Using it
 
