@@ -100,8 +100,10 @@ Attempt 6 is the run of record, started with ``SIGNOFF_STATS_ARGS=--record``, wh
      - 136.0 mW
      - 136.4 mW
 
-The 1.1 own-check figures are from the same build in the project's folder (``make stats-checks``), which passed every
-check; R12's own checks ran after its sign-off. The rerouted nets are the 1,069 that the change list touches, the
+The 1.1 own-check figures are from the same build in the project's folder (``make stats-checks``). R12's own checks,
+run in its clone after its sign-off, all passed as well (clock targets, trunk, reset-x, idle power 10.03%, SLVT,
+chains of at most 381 flops, scan shift of all 48 chains, floorplan, hand-off SDC and Liberty). The whole ``make
+signoff-stats`` took 3,815 s. The rerouted nets are the 1,069 that the change list touches, the
 nets of the repair's 170 or so buffers, and the clock and scan nets of the counters. The goal of 2,200 was set before
 the run as about twice the change list's nets and is kept.
 
