@@ -41,6 +41,16 @@ $(STATS_NETLIST): $(STATS)/synth/inputs.md5
 	    || { rm -f $@; tail -20 $(STATS)/synth/synth.log; exit 1; }
 	@cat $(STATS)/synth/cell_counts.txt
 
+# The released flow writes its chain file and each stage's DEF and netlist beside the stage's database, and the
+# change list and the ECO stage read them. Stated for the released layout folder only, so that the sub-make of the
+# 1.1 checks, which points LAYOUT at the 1.1 folder, never takes them as a reason to run the flow there.
+ifeq ($(LAYOUT),build/layout)
+$(LAYOUT)/scan_chains.txt: $(LAYOUT)/3_scan.odb
+	@test -s $@ || { echo "$@ is missing after the scan stage"; exit 1; }
+$(LAYOUT)/7_eco.v $(LAYOUT)/7_eco.def: $(LAYOUT)/7_eco.odb
+	@test -s $@ || { echo "$@ is missing after the ECO stage"; exit 1; }
+endif
+
 # Change list and ECO stage
 $(STATS_CHANGES): $(STATS_NETLIST) $(LAYOUT)/7_eco.v flow/stats_changes.py
 	$(PYTHON) flow/stats_changes.py --routed $(LAYOUT)/7_eco.v --liberty $(SYNTH_DIR)/liberty.txt \
