@@ -54,9 +54,22 @@ first flop, and the chain report of 1.1 is written from that of 1.0. Each queue
 gets two new leaf buffers for its counters, each behind a driver that stands beside the driver of its feed net, and
 the feed and the leaf size are chosen on placement estimates: the mean arrival of the queue's released flops, no
 later released flop, and an estimated clock slew under 55 ps at SS. Electrical and setup repair of the new logic then runs
-on placement estimates, the touched nets lose their wires and are routed again, and repair on extracted wires ends
-the stage. Equivalence of the result with the 1.1 synthesis is sign-off's ``equiv`` check, and ``frozen`` compares it
-with the routed 1.0 block.
+on placement estimates, and every net that the change list names or whose connections changed loses its wires.
+
+The detailed route holds the released wiring. Each routed net that is to stay is detached from its wire and stands,
+for the route, as special wiring of the same shapes, which the router keeps as they are; the wire is attached again
+afterwards, unchanged. Two kinds stay free: signal nets whose M2 wiring lies within a track of a new cell's pins,
+since they can shut those pins in, and nets with a non-default rule (the clock trunk and the trees' upper levels),
+since special wiring carries no rule and new wires would come up to them at the plain spacing. Where a round leaves
+violations, the next frees only the nets that the router's report names and those within 0.5 um of a violation
+(then 1.5 um, then every net), each round starting from where the last stopped. Run R12, routed without holding,
+moved 982 released nets aside.
+
+The new wires can take a few picoseconds of hold from released paths. Each endpoint left under the flow's hold
+margin then gets one hold cell ahead of it, and that cell is placed and routed the same way, so that the closing
+repair on extracted wires finds nothing to do (its own hold step, once one endpoint is short, aims well above the
+margin everywhere: 105 to 149 buffers in the trials). Equivalence of the result with the 1.1 synthesis is
+sign-off's ``equiv`` check, and ``frozen`` compares it with the routed 1.0 block.
 
 The testbench
 -------------

@@ -14,14 +14,39 @@ set db [ord::get_db]
 file delete $::env(LAYOUT_DIR)/7_eco_summary.txt
 
 # Released cells stay where they are
+# (settled names the cells that the route takes as they are: the released ones, then those of each routed step.)
 set locked {}
+set settled {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+        dict set settled [$inst getName] 1
     }
 }
 set released [llength [$block getInsts]]
+
+# The connections of every routed net at the start, to tell the nets that the change leaves as they were
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc routed_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [found [$net getWire]]} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return $pins
+}
+set start_pins [routed_pins]
 global_route -start_incremental
 
 # Change list
@@ -445,16 +470,254 @@ check_placement
 report_stage_timing 7_eco placed
 
 # Routing of what changed
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[found $net] && [found [$net getWire]]} {
-        odb::dbWire_destroy [$net getWire]
+# Routed nets are held through the detailed route: a held net's wire is detached and the net stands as special
+# wiring of the same shapes, which the router keeps as they are; afterwards the wire is attached again, unchanged.
+# Without this the router moves released nets aside to make room (982 of them in run R12).
+proc hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {![found $via]} {
+                error "hold: a block via on [$net getName]"
+            }
+            set box [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    return [list $net $wire $swire]
+}
+# Boxes (pins of new cells, or violations) indexed in bins of 2 um, and whether a wire lies on one
+set bin_size [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set margin [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 36 / 1000}]
+# Boxes in a grid of bins, each grown by a margin
+proc index_boxes {boxes margin} {
+    set ::new_boxes {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set grown [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        lassign $grown x1 y1 x2 y2
+        for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+            for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+                dict lappend ::new_boxes $bx,$by $grown
+            }
+        }
     }
 }
-global_route -end_incremental
+proc pin_boxes {iterms} {
+    lmap iterm $iterms {
+        set box [$iterm getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+# The nets that the router's violation report names, and the violations' boxes in database units
+proc violations {report} {
+    set text [read [set handle [open $report]]]
+    close $handle
+    set nets [lsort -unique [regexp -all -inline -- {net:[^\s,;()]+} $text]]
+    set nets [lmap name $nets { string range $name 4 end }]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set number {(-?[0-9.]+)}
+    set boxes {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline \
+            "\\(\\s*$number,?\\s+$number\\s*\\)\\s*-\\s*\\(\\s*$number,?\\s+$number\\s*\\)" $text] {
+        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+    }
+    return [list $nets $boxes]
+}
+# With low_layers, only M2 and the vias on either side of it count: a net whose wiring there lies over a new
+# cell's pin, or within a track of it, may shut that pin in. (The router's own pin access reads each cell pattern
+# alone, so it can't tell which pins the held wiring shuts in.)
+proc lies_on_box {wire low_layers} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {$low_layers && [$shape isVia]} {
+            set via [$shape getTechVia]
+            if {![found $via] || [$via getName] ni {VIA12 VIA23}} {
+                continue
+            }
+        } elseif {$low_layers && [[$shape getTechLayer] getName] ne "M2"} {
+            continue
+        }
+        set x1 [$shape xMin]; set y1 [$shape yMin]; set x2 [$shape xMax]; set y2 [$shape yMax]
+        for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+            for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+                if {![dict exists $::new_boxes $bx,$by]} {
+                    continue
+                }
+                foreach cell [dict get $::new_boxes $bx,$by] {
+                    lassign $cell cx1 cy1 cx2 cy2
+                    if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
 lassign $signal_layers bottom top
-detailed_route -output_drc $::env(LAYOUT_DIR)/7_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+set drc_report $::env(LAYOUT_DIR)/7_eco_drc.rpt
+proc release_held {held} {
+    foreach {net wire swire} $held {
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+# Routes what changed since the snapshot before (of routed_pins): a net that the dict named holds, or whose
+# connections changed, loses its wires, and the detailed route runs in rounds, each from where the last stopped,
+# until one leaves no violation. The first holds every routed net but the signal nets over the pins of new cells;
+# the next free only the nets that the last round's violations name and those whose wiring lies within 0.5 um of
+# one (1.5 um in the third round); the fourth frees every net. Nets with a non-default rule are never held.
+proc route_change {stage before named} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || ![found $wire]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $named $name] || ![dict exists $before $name] \
+                || [dict get $before $name] ne [net_pins $net]} {
+            odb::dbWire_destroy $wire
+            incr routed
+        }
+    }
+    global_route -end_incremental
+
+    set new_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::settled [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                lappend new_pins $iterm
+            }
+        }
+    }
+    set rounds {{signal nets over the pins of new cells} {nets at the violations} {nets near the violations}
+        {every net}}
+    for {set round 0} {$round < [llength $rounds]} {incr round} {
+        set free_nets [lindex $rounds $round]
+        set at_violation {}
+        if {$round == 0} {
+            index_boxes [pin_boxes $new_pins] $::margin
+        } elseif {$round < 3} {
+            lassign [violations $::drc_report] names boxes
+            foreach name $names {
+                dict set at_violation $name 1
+            }
+            index_boxes $boxes [expr {int([[ord::get_db_tech] getDbUnitsPerMicron] * ($round == 1 ? 0.5 : 1.5))}]
+            if {$names eq {} && $boxes eq {}} {
+                puts "stats: the violation report names no net and no place; every net goes free"
+                set round 3
+                set free_nets [lindex $rounds 3]
+            }
+        }
+        set held {}
+        foreach net [[ord::get_db_block] getNets] {
+            set wire [$net getWire]
+            if {[$net isSpecial] || ![found $wire] || $round == 3} {
+                continue
+            }
+            if {[found [$net getNonDefaultRule]]} {
+                # Special wiring carries no non-default rule, so a held net with one would let new wires come up
+                # to the plain spacing: such nets (the clock trunk and the trees' upper levels) stay free.
+                set hold 0
+            } elseif {$round == 0} {
+                set hold [expr {[$net getSigType] eq "CLOCK" || ![lies_on_box $wire 1]}]
+            } else {
+                set hold [expr {![dict exists $at_violation [$net getName]] && ![lies_on_box $wire 0]}]
+            }
+            if {$hold} {
+                lappend held {*}[hold_net $net]
+            }
+        }
+        puts [format "stats: %s route round %d, free: %s; %d released nets rewired, %d routed nets held" \
+            $stage $round $free_nets $routed [expr {[llength $held] / 3}]]
+        set failed [catch {detailed_route -output_drc $::drc_report -bottom_routing_layer $::bottom \
+            -top_routing_layer $::top} message]
+        release_held $held
+        if {!$failed && [file size $::drc_report] == 0} {
+            break
+        }
+        puts "stats: $stage route round $round [expr {$failed ? "stopped: $message" : "left violations"}]"
+        if {$failed} {
+            # A stopped route leaves no report to read: the next round frees every net.
+            set round 2
+        }
+    }
+    if {$failed || [file size $::drc_report] > 0} {
+        puts "stats: the $stage route left violations; the repair's route below and sign-off's drc judge them"
+    }
+}
+
+route_change change $start_pins $touched
+foreach inst [$block getInsts] {
+    dict set settled [$inst getName] 1
+}
 extract_for_timing $rules
+
+# Hold after routing
+# The new wires can take a few picoseconds of hold from released paths. Each endpoint left under the hold margin
+# gets one hold cell ahead of it, beside it, and the cells are routed the same way, so that the closing repair on
+# extracted wires finds nothing to route. (That repair's hold step aims well above the margin at every endpoint once
+# one is short: it put in 105 to 149 buffers for a single endpoint in the trials.)
+set hold_cell [lindex $hold_cells 0]
+for {set pass 1} {$pass <= 3 && [worst_slack -min] < $hold_margin} {incr pass} {
+    report_stage_timing 7_eco routed_$pass
+    set before [routed_pins]
+    global_route -start_incremental
+    set short {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        dict set short [get_full_name $pin] $pin
+    }
+    set cells {}
+    dict for {name pin} $short {
+        # The endpoint's cell is released and dont_touch; only its input's connection changes.
+        set endpoint [[sta::sta_to_db_pin $pin] getInst]
+        set place [$endpoint getLocation]
+        set touch [$endpoint isDoNotTouch]
+        $endpoint setDoNotTouch 0
+        set cell [insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_stats_hold \
+            -net_name eco_stats_hold_net -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]]]
+        $endpoint setDoNotTouch $touch
+        lappend cells $cell
+        puts "stats: hold pass $pass: $hold_cell [get_full_name $cell] ahead of $name"
+    }
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $settled [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held_cells $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held_cells {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        dict set settled [$inst getName] 1
+    }
+    check_placement
+    route_change hold_$pass $before {}
+    extract_for_timing $rules
+}
 report_stage_timing 7_eco before_repair
 
 set violations [repair_routed $rules $setup_margin $hold_margin $slew_margin]
