@@ -65,11 +65,18 @@ violations, the next frees only the nets that the router's report names and thos
 (then 1.5 um, then every net), each round starting from where the last stopped. Run R12, routed without holding,
 moved 982 released nets aside.
 
-The new wires can take a few picoseconds of hold from released paths. Each endpoint left under the flow's hold
-margin then gets one hold cell ahead of it, and that cell is placed and routed the same way, so that the closing
-repair on extracted wires finds nothing to do (its own hold step, once one endpoint is short, aims well above the
-margin everywhere: 105 to 149 buffers in the trials). Equivalence of the result with the 1.1 synthesis is
-sign-off's ``equiv`` check, and ``frozen`` compares it with the routed 1.0 block.
+The new wires can take a few picoseconds of hold from released paths. An endpoint left under the flow's hold margin
+gets one of the kit's hold cells ahead of it, placed and routed the same way, so that the closing repair on extracted
+wires finds nothing to do (its own hold step, once one endpoint is short, aims well above the margin everywhere: 105
+to 149 buffers in the trials). An endpoint whose path starts at an input port is left, and its path's nets are kept
+from the closing repair: such a path's setup is bound by the port's budget or by the reset ports' 1.0 ns, which the
+flow's session with every scene loaded misreads. The one endpoint of this kind, ``mrst_n`` into its synchronizer,
+reads 4.9 ps of hold in shift mode at FF in that session, 0.1 ps under the flow's margin, but 5.7 ps with its own
+scene alone (``make stats-report-paths``), and has 15.2 ps of setup against the 1.0 ns bound at SS, less than any
+cell costs there (a plain x2 buffer took it to -16.4 ps).
+
+Equivalence of the result with the 1.1 synthesis is sign-off's ``equiv`` check, and ``frozen`` compares it with the
+routed 1.0 block.
 
 The testbench
 -------------

@@ -672,22 +672,44 @@ foreach inst [$block getInsts] {
 extract_for_timing $rules
 
 # Hold after routing
-# The new wires can take a few picoseconds of hold from released paths. Each endpoint left under the hold margin
-# gets one hold cell ahead of it, beside it, and the cells are routed the same way, so that the closing repair on
-# extracted wires finds nothing to route. (That repair's hold step aims well above the margin at every endpoint once
-# one is short: it put in 105 to 149 buffers for a single endpoint in the trials.)
+# The new wires can take a few picoseconds of hold from released paths. An endpoint left under the hold margin gets
+# one of the kit's hold cells ahead of it, beside it, and the cells are routed the same way, so that the closing
+# repair on extracted wires finds nothing to route (its own hold step, once one endpoint is short, aims well above
+# the margin everywhere: 105 to 149 buffers for a single endpoint in the trials).
+# An endpoint whose path starts at an input port is left as it is, and the nets of its path are set dont_touch
+# through the closing repair: such a path's setup is bound by the port's budget or by the reset ports' 1.0 ns, which
+# a session with every scene loaded misreads (mrst_n into its synchronizer reads 26.7 ps of setup here and -16.4 ps
+# at SS alone once a buffer is in; it has 15.2 ps without one, less than any cell costs at SS, and its hold of
+# 4.9 ps here is 5.7 ps in shift mode at FF alone).
 set hold_cell [lindex $hold_cells 0]
-for {set pass 1} {$pass <= 3 && [worst_slack -min] < $hold_margin} {incr pass} {
-    report_stage_timing 7_eco routed_$pass
-    set before [routed_pins]
-    global_route -start_incremental
+set left {}
+set left_nets {}
+for {set pass 1} {$pass <= 3} {incr pass} {
     set short {}
     foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
             -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        dict set short [get_full_name $pin] $pin
+        set name [get_full_name $pin]
+        if {[dict exists $left $name]} {
+            continue
+        }
+        if {[get_property [get_property $path startpoint] direction] eq "input"} {
+            dict set left $name [get_property $path slack]
+            foreach point [get_property $path points] {
+                lappend left_nets {*}[get_nets -of_objects [get_property $point pin]]
+            }
+            puts [format "stats: hold %.1f ps at %s from port %s is left" [get_property $path slack] $name \
+                [get_full_name [get_property $path startpoint]]]
+            continue
+        }
+        dict set short $name $pin
     }
-    set cells {}
+    if {[dict size $short] == 0} {
+        break
+    }
+    report_stage_timing 7_eco routed_$pass
+    set before [routed_pins]
+    global_route -start_incremental
     dict for {name pin} $short {
         # The endpoint's cell is released and dont_touch; only its input's connection changes.
         set endpoint [[sta::sta_to_db_pin $pin] getInst]
@@ -697,7 +719,6 @@ for {set pass 1} {$pass <= 3 && [worst_slack -min] < $hold_margin} {incr pass} {
         set cell [insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_stats_hold \
             -net_name eco_stats_hold_net -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]]]
         $endpoint setDoNotTouch $touch
-        lappend cells $cell
         puts "stats: hold pass $pass: $hold_cell [get_full_name $cell] ahead of $name"
     }
     set held_cells {}
@@ -717,6 +738,9 @@ for {set pass 1} {$pass <= 3 && [worst_slack -min] < $hold_margin} {incr pass} {
     check_placement
     route_change hold_$pass $before {}
     extract_for_timing $rules
+}
+if {$left_nets ne {}} {
+    set_dont_touch [lsort -unique $left_nets]
 }
 report_stage_timing 7_eco before_repair
 
