@@ -579,6 +579,7 @@ $(LAYOUT)/final_clocks.png: $(LAYOUT)/final.def flow/clock_picture.tcl
 PATHS_DIR      ?= $(LAYOUT)
 PATHS_THREADS  ?= 4
 PATHS_SPEF     ?=
+PATHS_CLASSES  ?=
 PATHS_SESSIONS  = func_ss shift_ss func_ff shift_ff
 
 # $(call paths_session,SESSION,PART,LOG,EXTRA CLASSES)
@@ -586,9 +587,11 @@ paths_session = LAYOUT_THREADS=$(PATHS_THREADS) PATHS_DB=$(LAYOUT)/final.odb PAT
     PATHS_MODE=$(word 1,$(subst _, ,$(1))) PATHS_CORNER=$(word 2,$(subst _, ,$(1))) PATHS_PART=$(2) \
     PATHS_EXTRA_CLASSES=$(4) $(call run_script,scripts/paths_by_class.tcl,$(3))
 
-$(PATHS_DIR)/paths_%.tsv: $(LAYOUT)/final.def scripts/paths_by_class.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+$(PATHS_DIR)/paths_%.tsv: $(LAYOUT)/final.def scripts/paths_by_class.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) \
+        $(PATHS_CLASSES)
 	@mkdir -p $(PATHS_DIR)
-	@$(call paths_session,$*,$@,$(PATHS_DIR)/paths_$*.log,) || { tail -20 $(PATHS_DIR)/paths_$*.log; exit 1; }
+	@$(call paths_session,$*,$@,$(PATHS_DIR)/paths_$*.log,$(PATHS_CLASSES)) \
+	    || { tail -20 $(PATHS_DIR)/paths_$*.log; exit 1; }
 
 $(PATHS_DIR)/paths_by_class.txt: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/paths_$(session).tsv) \
         scripts/paths_by_class.py

@@ -96,6 +96,11 @@ $(STATS)/handoff.done: $(STATS_LAYOUT)/final.gds
 	$(STATS_MAKE) handoff
 	@touch $@
 
+# Worst path of each class on the 1.1 block, the classes of release 1.1 added
+.PHONY: stats-report-paths
+stats-report-paths: $(STATS_LAYOUT)/final.gds
+	$(STATS_MAKE) report-paths PATHS_DIR=$(STATS)/paths PATHS_CLASSES=eco/stats_paths.tcl
+
 check-scan-stats: $(STATS_LAYOUT)/final.def
 	@$(call scan_shift,$(STATS_LAYOUT)/final.v,$(STATS_LAYOUT)/scan_chains.txt,$(STATS)/scan_shift)
 
