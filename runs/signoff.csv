@@ -81,11 +81,11 @@ huaraz_sch_stats,core_area_um2,37326.7
 huaraz_sch_stats,die_area_um2,39060.4
 huaraz_sch_stats,excepted_endpoints,120
 huaraz_sch_stats,exceptions,8
-huaraz_sch_stats,hold_slack_ns,0.009724
+huaraz_sch_stats,hold_slack_ns,0.009683
 huaraz_sch_stats,max_delays_ns,1
 huaraz_sch_stats,period_ns,1.1111
-huaraz_sch_stats,power_mw,136.374
-huaraz_sch_stats,setup_slack_ns,0.037263
+huaraz_sch_stats,power_mw,136.405
+huaraz_sch_stats,setup_slack_ns,0.038067
 huaraz_sch_stats,synth_cells,77479
 huaraz_sch_stats,timed_endpoints,65724
-huaraz_sch_stats,wire_length_um,822425
+huaraz_sch_stats,wire_length_um,822492
