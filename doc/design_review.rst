@@ -210,7 +210,8 @@ Change 1.1 (channel statistics)
 Release 1.1 adds the channel statistics registers and the clear of ``KERNEL_ERRORS`` to the released block. Cases were
 worked through the change request for release 1.1 against the released interface and unit specifications, and four
 serious faults came out (20 to 23). The change was fixed for each. Working the hazards of the change through the
-patched RTL gave one more finding (24), and the first ECO trials and runs three more (25 to 27).
+patched RTL gave one more finding (24), the first ECO trials and runs three more (25 to 27), and the work on the
+ECO's routing two more (28 and 29).
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +291,25 @@ patched RTL gave one more finding (24), and the first ECO trials and runs three 
      - The counters enter ahead of the first flop of a chain of their queue. Only that flop's scan input moves, which
        feeds nothing else.
      - sign-off's ``equiv`` check of the 1.1 block, and the power check's workload run (which saw a false row hit)
+   * - 28
+     - The router makes room for the new wires by moving released ones: run R12 moved 982 released nets whose
+       connections were unchanged, and rerouted 2,227 nets against the change's goal of 2,200. Holding routed nets as
+       special wiring drops their non-default rule, so new wires came up to the clock trees' upper levels at the
+       plain spacing, and the ``mclk`` port registers spread 25.6 ps from their mean.
+     - serious
+     - Routed nets stand as special wiring of their own shapes through the detailed route and get their wires back
+       unchanged. Signal nets over the pins of new cells and nets with a non-default rule stay free, and a round that
+       leaves violations frees only the nets at them.
+     - run R15 (1,791 nets rerouted, 546 of them moved), the clock check of the 1.1 block (port spread 23.5 ps)
+   * - 29
+     - The flow's session, with every scene loaded, misreads paths from input ports whose setup is bound by a budget
+       or by the reset ports' 1.0 ns: a buffer put in for 0.1 ps of hold at ``mrst_n`` into its synchronizer read
+       26.7 ps of setup there and -16.4 ps at SS alone. The closing repair would have put in 149 buffers for that
+       endpoint.
+     - serious
+     - The ECO's hold pass leaves short endpoints whose path starts at an input port, and keeps the closing repair off
+       their nets. The endpoint reads 5.7 ps of hold in shift mode at FF alone and 15.2 ps of setup at SS.
+     - ``make stats-report-paths`` (one scene a session), sign-off's ``slack`` check of the 1.1 block
 
 Three more cases were worked through the patched RTL and hold.
 

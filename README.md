@@ -143,6 +143,7 @@ larger disk.
 | `make signoff` | release 1.0 and then release 1.1: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about 55 minutes each on a 15-core host; start it in the background); `SIGNOFF_ARGS` and `SIGNOFF_STATS_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
 | `make signoff-released`, `make signoff-stats` | the sign-off of release 1.0 alone, or of release 1.1 alone |
 | `make stats`, `make stats-handoff` | release 1.1: the patched copy in `build/stats`, its synthesis, the ECO stage on the routed 1.0 block, the finish and GDS; its hand-off views in `build/stats/handoff` |
+| `make stats-report-paths` | the worst path of each class on the 1.1 block, the classes of the change among them (`build/stats/paths`) |
 | `make handoff` | GDS, LEF, netlist, scan chain file, Liberty and SPEF at SS and FF, and one SDC per mode and corner |
 | `make eco` | the last fixes on the routed block: the change list `flow/eco_changes.tcl`, then repair on extracted wires |
 | `make report-paths`, `make clock-trunk` | the worst path of each class on the routed block; the clock trunk, trees and SRAM clock feeds |
