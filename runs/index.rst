@@ -153,8 +153,40 @@ the table.
      - 0
      - 12,755
 
+   * - R14 release 1.0 bars at a 1.1 commit
+     - d8130eb
+     - GDS, full sign-off of 1.0 (PASS)
+     - 89,144
+     - +38.7
+     - 0
+     - +9.8
+     - 0 edges
+     - 0
+     - 12,755
+   * - R15 release 1.1, run of record, released wiring held
+     - 15d1fa7
+     - GDS, full sign-off (PASS)
+     - 90,214
+     - +38.1
+     - 0
+     - +9.7
+     - 0 edges
+     - 0
+     - 12,884
+   * - R16 release 1.1, release run
+     - 1013a1d
+     - GDS, full sign-off with the release bars (PASS)
+     - 90,214
+     - +38.1
+     - 0
+     - +9.7
+     - 0 edges
+     - 0
+     - 12,884
+
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
-and those of R12 (``huaraz_sch_stats``); sign-off's record check compares each later full run with them.
+and those of R15 (``huaraz_sch_stats``, which replaced R12's); sign-off's record check compares each later full run
+with them.
 
 .. toctree::
    :maxdepth: 1
@@ -170,3 +202,4 @@ and those of R12 (``huaraz_sch_stats``); sign-off's record check compares each l
    r10_release_1_0_1
    r11_first_eco
    r12_release_1_1
+   r15_release_1_1

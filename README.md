@@ -18,8 +18,8 @@ tables in the middle and the FIFOs on the west edge. Its clock nets are drawn in
 ended in SIGNOFF PASS with the specification's limits checked against their locked copy: all 28 checks that apply
 passed in both modes at every corner, with extracted parasitics, and every one of the project's own checks passed
 too. The release run R09 repeated it with the release bars (below), and R10 signed off release 1.0.1 the same way.
-Release 1.1 (channel statistics, an ECO on this block) is not signed off yet: see its section. Only SIGNOFF PASS counts as signed off. The RTL is
-frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
+Release 1.1 (channel statistics, an ECO on this block) has its own section below. Only SIGNOFF PASS counts as
+signed off. The RTL is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
 ## Targets
 
@@ -93,39 +93,46 @@ chains, gives each queue two leaf buffers of its own, routes what changed and re
 sign-off configuration is `signoff/huaraz_sch_stats.toml`, with the same locked limits, a `[frozen]` table that
 starts from the routed 1.0 block, and goals on what the change may add and move. The registers are specified in the
 interface specification (section Channel statistics (release 1.1)), the units and joins in the units page, and the
-review of the change in the design review (findings 20 to 27).
+review of the change in the design review (findings 20 to 29).
 
-**Status: not signed off.** The run of record R12, a clean clone of commit e23a324 beside the project with the lock
-in place, ended in SIGNOFF FAIL with 28 checks passed, `frozen` applied and passing, and one miss: the change's own
-goal on rerouted nets (2,227 against 2,200), which stands in `signoff/pending`, so a run now ends in SIGNOFF OPEN.
-Equivalence with the 1.1 synthesis and RTL, setup, hold, clocks, DRC, LVS, IR drop, gate-level simulation, mutants
-and coverage all passed. The release run with the release bars (`SIGNOFF_STATS_ARGS=--release`) was not made.
+**Status: signed off, release 1.1.** Release 1.1 is commit 1013a1d. Its run of record R15, a clean clone of commit
+15d1fa7 beside the project with the lock in place (`make signoff-stats SIGNOFF_STATS_ARGS=--record`), ended in SIGNOFF
+PASS with all 29 checks that apply passed, `frozen` applied among them, and every own check passing. The release run
+R16, a clean clone of 1013a1d (`make signoff-stats SIGNOFF_STATS_ARGS=--release`), ended in SIGNOFF PASS with 30
+checks passed, the lock and the comparison with R15's record included, and every own check passing. The 1.0 release
+bars were run again at d8130eb (R14, SIGNOFF PASS with 29 checks; the commits after it change only the ECO stage, the
+report of path classes, the 1.1 records and documents). `signoff/pending` is empty. The earlier run of record R12 had
+missed the change's own goal on rerouted nets (2,227 against 2,200), because the router moved 982 released nets aside;
+the ECO stage now routes with the released wiring held (findings 28 and 29 of the design review).
 
-| Target | Specification | 1.0 (R08) | 1.1 (R12) |
+| Target | Specification | 1.0 (R08) | 1.1 (R15) |
 |---|---|---|---|
 | Cells (routed standard cells; synthesized) | 100,000 at most synthesized | 89,144; 76,848 | 90,214; 77,479 |
 | Cells added, moved, removed by the ECO | at most 1,800, 0, 0 | - | 1,070, 0, 0 |
-| Nets rerouted by the ECO | at most 2,200 | - | 2,227 (missed, in `signoff/pending`) |
-| Setup, both modes, SS | met | +38.7 ps | +37.3 ps |
+| Nets rerouted by the ECO | at most 2,200 | - | 1,791 (1,070 new, 175 rejoined, 546 moved) |
+| Setup, both modes, SS | met | +38.7 ps | +38.1 ps |
 | Hold, both modes, FF | met, +5 ps handed off | +9.8 ps | +9.7 ps |
-| mclk insertion delay, skew | at most 350 ps, 80 ps | 339.7 ps, 42.2 ps | 340.4 ps, 42.2 ps |
-| Port registers around their clock's mean (mclk) | within 25 ps | 22.4 ps | 23.1 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 339.7 ps, 42.2 ps | 342.0 ps, 44.0 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 22.4 ps | 23.5 ps |
 | mclk flops behind a regional gate | at least 90% | 90.9% | 91.0% (13,446 of 14,783) |
 | Idle power / full load | at most 15% | 10.12% | 10.03% |
 | Static IR drop per rail | at most 2% | VDD 1.54%, VSS 1.61% | VDD 1.54%, VSS 1.61% |
-| Clock slew at the clock pins, TT | at most 60 ps | 20.5 ps | 50.0 ps (a counter leaf) |
+| Clock slew at the clock pins, TT | at most 60 ps | 20.5 ps | 51.8 ps (a counter leaf) |
 | Scan chain length | at most 400 | 312 | 381 |
 | SLVT share | at most 35% | 4.2% | 4.2% |
 | Mutants caught; lines and branches | 85%, 70% control; 90% | 96.7%, 90%; 99.5%, 98.7% | 96.7%, 90%; 99.5%, 98.7% |
 
-The 1.1 figures are those of run R12 and of the project's own checks on its build
-([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst), [runs/r11_first_eco.rst](runs/r11_first_eco.rst)). The
-layout picture above is 1.0's: the ECO moved no cell, and its 1,070 cells do not show at that scale.
+The 1.1 figures are those of run R15 and of the project's own checks on the same layout (the build in the project's
+folder wrote the same DEF as R15's clone): [runs/r15_release_1_1.rst](runs/r15_release_1_1.rst), with the routing
+trials that led to it, and [runs/r12_release_1_1.rst](runs/r12_release_1_1.rst) for the attempts before. The layout
+picture above is 1.0's: the ECO moved no cell, and its 1,070 cells do not show at that scale.
 
-What stays open for 1.1, beside what 1.0 left open: the rerouted-nets goal above; the release run; the 12-run cap of
-sign-off's bench, which makes release 1.1 pack two 1.0 tests into one run and the seven new tests into another
-(`eco/bench_runs.txt`); and one counter leaf of channel queue 0 that no size brings under the flow's slew estimate of
-55 ps (it reads 50.0 ps at TT in sign-off).
+What stays open for 1.1, beside what 1.0 left open: the 12-run cap of sign-off's bench, which makes release 1.1 pack
+two 1.0 tests into one run and the seven new tests into another (`eco/bench_runs.txt`); one counter leaf of channel
+queue 0 that no size brings under the flow's slew estimate of 55 ps (51.8 ps at TT in sign-off); and the path from
+`mrst_n` into its synchronizer, which the ECO leaves 0.1 ps under the flow's 5 ps hold margin in the flow's
+session with every scene loaded (5.7 ps with its scene alone; sign-off's worst hold is +9.7 ps), since no cell fits in
+its 15.2 ps of setup against the reset ports' 1.0 ns.
 
 ## Using it
 
