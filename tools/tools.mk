@@ -26,17 +26,18 @@ FORCE:
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     ?= constraints/func.sdc
+SYNTH_SCRIPT  ?= tools/synth.tcl
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.md5: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing, so there is no RTL list"; exit 1; }
-	$(call update_stamp,$@,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(shell $(SYNTH) --version))
+	$(call update_stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(sort tools/synth.tcl $(SYNTH_SCRIPT)) $(SYNTH_SDC),$(shell $(SYNTH) --version))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	@echo 'synthesis: $(SYNTH_NETLIST)'
-	@$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
