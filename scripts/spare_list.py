@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Spare cells of the finished block: instance, master, place and the gated region that clocks its group."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from targets import CheckError, clock_cell, plain, read_netlist  # noqa: E402
+
+SPARE = re.compile(r'spare_(\d+)_(\w+)$')
+GATE = re.compile(r'u_clocking/u_gate_(\w+)/u_cell$')
+
+
+# Place of each spare component, in um
+def read_places(path):
+    if not os.path.exists(path):
+        raise CheckError('%s is missing' % path)
+    scale = 1000.0
+    places = {}
+    inside = False
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            if words[0] == 'UNITS':
+                scale = float(words[3])
+            inside = words[0] == 'COMPONENTS'
+            continue
+        if words[:2] == ['END', 'COMPONENTS']:
+            return places
+        statement += words
+        if statement[-1] != ';':
+            continue
+        name = plain(statement[1])
+        if statement[0] == '-' and SPARE.match(name):
+            if 'PLACED' not in statement and 'FIXED' not in statement:
+                raise CheckError('%s is not placed' % name)
+            at = statement.index('(')
+            places[name] = (statement[2], float(statement[at + 1]) / scale, float(statement[at + 2]) / scale)
+        statement = []
+    raise CheckError('%s ends before END COMPONENTS' % path)
+
+
+# The regional gate above a flop's clock pin, through the tree's buffers and inverters
+def region_of(flop, instances, drivers):
+    net = instances[flop][1].get('CLK')
+    for _ in range(100):
+        if net not in drivers:
+            break
+        name = drivers[net]
+        match = GATE.search(name)
+        if match:
+            return match.group(1)
+        master, pins = instances[name]
+        net = pins.get(clock_cell(master)[1])
+    raise CheckError('the clock of %s comes from no regional gate' % flop)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--out', required=True)
+    args = parser.parse_args()
+    try:
+        places = read_places(args.def_file)
+        if not places:
+            raise CheckError('%s holds no spare cells' % args.def_file)
+        instances, drivers, _ = read_netlist(args.netlist)
+        groups = {}
+        for name, (master, _, _) in places.items():
+            if name not in instances:
+                raise CheckError('%s is in the DEF but not in the netlist' % name)
+            if 'CLK' in instances[name][1]:
+                groups[SPARE.match(name).group(1)] = region_of(name, instances, drivers)
+        rows = []
+        for name, (master, x, y) in sorted(places.items(), key=lambda item: tuple(
+                int(part) if part.isdigit() else part for part in SPARE.match(item[0]).groups())):
+            group = SPARE.match(name).group(1)
+            if group not in groups:
+                raise CheckError('spare group %s has no flop' % group)
+            rows.append('%-16s %-24s %9.3f %9.3f  %s' % (name, master, x, y, groups[group]))
+    except CheckError as error:
+        print('FAIL spare list: %s' % error)
+        return 1
+    with open(args.out, 'w') as handle:
+        handle.write('# Spare cells: instance, master, lower left corner in um, region of the group\'s clock\n')
+        handle.write('\n'.join(rows) + '\n')
+    print('spare list: %d cells in %d groups, written to %s' % (len(rows), len(groups), args.out))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
