@@ -12,7 +12,7 @@ NETLIST   ?= $(SYNTH_NETLIST)
 FUNC_SDC  ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 ECO_CHANGES ?= flow/eco_changes.tcl
-SETTINGS  := flow/settings.tcl flow/helpers.tcl
+SETTINGS  := flow/settings.tcl flow/helpers.tcl $(GRADE_INPUTS)
 PYTHON    ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -20,6 +20,7 @@ export LAYOUT_DIR := $(LAYOUT)
 export NETLIST FUNC_SDC SHIFT_SDC ECO_CHANGES
 
 include eco/stats.mk
+include grade/grade.mk
 
 .DEFAULT_GOAL := all
 
@@ -180,12 +181,14 @@ handoff: $(HANDOFF_VIEWS)
 
 # Every result from a clean checkout, the full sign-off and the project's own checks
 # The own checks run even when sign-off fails, and the target fails if either did.
-# Release 1.0, then release 1.1 (eco/stats.mk). SIGNOFF_ARGS=--record renews the 1.0 rows of runs/signoff.csv, and
-# SIGNOFF_STATS_ARGS those of 1.1. The own checks read the finished blocks.
+# Release 1.0, then release 1.1 (eco/stats.mk), then grade 8000 (grade/grade.mk). SIGNOFF_ARGS=--record renews the
+# 1.0 rows of runs/signoff.csv, SIGNOFF_STATS_ARGS those of 1.1 and SIGNOFF_GRADE_ARGS those of the grade. The own
+# checks read the finished blocks.
 SIGNOFF_ARGS ?=
 signoff:
-	@$(MAKE) signoff-released; released=$$?; $(MAKE) signoff-stats; stats=$$?; \
-	    echo "release 1.0 exit $$released, release 1.1 exit $$stats"; test $$released -eq 0 -a $$stats -eq 0
+	@$(MAKE) signoff-released; released=$$?; $(MAKE) signoff-stats; stats=$$?; $(MAKE) signoff-grade; grade=$$?; \
+	    echo "release 1.0 exit $$released, release 1.1 exit $$stats, grade 8000 exit $$grade"; \
+	    test $$released -eq 0 -a $$stats -eq 0 -a $$grade -eq 0
 
 signoff-released: $(LAYOUT)/final.gds handoff
 	@mkdir -p build/signoff
@@ -580,14 +583,16 @@ PATHS_DIR      ?= $(LAYOUT)
 PATHS_THREADS  ?= 4
 PATHS_SPEF     ?=
 PATHS_CLASSES  ?=
+PATHS_STAGE    ?= final
 PATHS_SESSIONS  = func_ss shift_ss func_ff shift_ff
 
 # $(call paths_session,SESSION,PART,LOG,EXTRA CLASSES)
-paths_session = LAYOUT_THREADS=$(PATHS_THREADS) PATHS_DB=$(LAYOUT)/final.odb PATHS_SPEF=$(PATHS_SPEF) \
+paths_session = LAYOUT_THREADS=$(PATHS_THREADS) PATHS_STAGE=$(PATHS_STAGE) PATHS_DB=$(LAYOUT)/$(PATHS_STAGE).odb \
+    PATHS_SPEF=$(PATHS_SPEF) \
     PATHS_MODE=$(word 1,$(subst _, ,$(1))) PATHS_CORNER=$(word 2,$(subst _, ,$(1))) PATHS_PART=$(2) \
     PATHS_EXTRA_CLASSES=$(4) $(call run_script,scripts/paths_by_class.tcl,$(3))
 
-$(PATHS_DIR)/paths_%.tsv: $(LAYOUT)/final.def scripts/paths_by_class.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) \
+$(PATHS_DIR)/paths_%.tsv: $(call stage_goal,$(PATHS_STAGE)) scripts/paths_by_class.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) \
         $(PATHS_CLASSES)
 	@mkdir -p $(PATHS_DIR)
 	@$(call paths_session,$*,$@,$(PATHS_DIR)/paths_$*.log,$(PATHS_CLASSES)) \

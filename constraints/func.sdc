@@ -1,7 +1,11 @@
 # Huaraz-SCH functional mode (ps, fF)
 
 # Clocks
-create_clock -name mclk -period 1111.1 [get_ports mclk]
+# Grade 8000 runs mclk at 1,000 ps and sets MCLK_PERIOD. Every mclk port that has no budget of its own in ps gets
+# 40% of the period.
+set mclk_period [expr {[info exists ::env(MCLK_PERIOD)] ? $::env(MCLK_PERIOD) : 1111.1}]
+set mclk_port_budget [format %.2f [expr {0.4 * $mclk_period}]]
+create_clock -name mclk -period $mclk_period [get_ports mclk]
 create_clock -name hclk -period 1000.0 [get_ports hclk]
 set_clock_uncertainty -setup 33 [get_clocks mclk]
 set_clock_uncertainty -setup 30 [get_clocks hclk]
@@ -37,7 +41,7 @@ set mclk_edge [at_mean_arrival mclk]
 # asks for port_clocks_virtual, the budgets go on virtual clocks of the same periods, which arrive with the
 # registers' clock as the budgets are meant.
 if {[info exists port_clocks_virtual] && $port_clocks_virtual} {
-    create_clock -name mclk_ports -period 1111.1
+    create_clock -name mclk_ports -period $mclk_period
     create_clock -name hclk_ports -period 1000.0
     set_clock_uncertainty -setup 33 [get_clocks mclk_ports]
     set_clock_uncertainty -setup 30 [get_clocks hclk_ports]
@@ -74,7 +78,7 @@ port_budget $mclk_edge 450 \
     [get_ports eng_res_ready]
 
 # South resets and test ports
-port_budget $mclk_edge 444.44 [get_ports {mrst_n scan_en}] {}
+port_budget $mclk_edge $mclk_port_budget [get_ports {mrst_n scan_en}] {}
 port_budget $hclk_edge 400 [get_ports hrst_n] {}
 
 # Scan chains
@@ -100,7 +104,7 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
         set budget 400
     } else {
         set edge $mclk_edge
-        set budget 444.44
+        set budget $mclk_port_budget
     }
     if {[get_property $port direction] eq "input"} {
         port_budget $edge $budget $port {}

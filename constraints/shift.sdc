@@ -21,8 +21,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Shift
 # scan_en is held high for the whole shift, which selects the scan input of every flop and forces every clock gate
-# open through its SE pin, so the gated regions shift on every edge.
-set_case_analysis 1 [get_ports scan_en]
+# open through its SE pin, so the gated regions shift on every edge. Grade 8000 sets SCAN_EN_TIMED and times
+# scan_en instead, as a data input against both clocks (see the port budgets below).
+set scan_en_timed [expr {[info exists ::env(SCAN_EN_TIMED)] && $::env(SCAN_EN_TIMED)}]
+if {!$scan_en_timed} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # Board drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -65,6 +69,13 @@ port_budget $mclk_edge $budget \
 # South resets and scan enable
 port_budget $mclk_edge $budget [get_ports {mrst_n scan_en}] {}
 port_budget $hclk_edge $budget [get_ports hrst_n] {}
+
+# Where scan_en is timed, it also reaches the SE pins of the hclk chain, so the tester's edge is stated against
+# hclk as well and the paths into hclk flops are timed from an hclk launch.
+if {$scan_en_timed} {
+    set_input_delay {*}$hclk_edge -max $budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_en]
+}
 
 # Scan chains
 # A chain holds flops of one clock only, so each scan port is timed on the clock of the flops behind it. Before

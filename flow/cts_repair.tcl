@@ -281,6 +281,9 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 report_stage_timing 5_cts before_repair
+foreach step $cts_steps {
+    source $step
+}
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin

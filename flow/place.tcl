@@ -11,6 +11,9 @@ set_routing_layers -signal [join $signal_layers -]
 
 # Timing-driven placement
 global_placement -timing_driven -density $place_density
+foreach step $place_steps {
+    source $step
+}
 
 # Electrical repair
 # Every other port gets a buffer of its own, which sign-off asks for. scan_en is held by case analysis in the

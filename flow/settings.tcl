@@ -95,6 +95,8 @@ set scan_strip 4.32
 
 # Placement
 set place_density 0.62
+# Scripts of a grade's own, sourced after global placement
+set place_steps {}
 
 # Clock tree
 # The trunk runs north from the mclk pin on wide M7. Its last stage drives the stretch
@@ -126,6 +128,8 @@ set sram_clock_advance 40.0
 set sram_feed_reach 40.0
 set setup_margin 10
 set hold_margin 5
+# Scripts of a grade's own, sourced once the tree is timed, ahead of timing repair
+set cts_steps {}
 # The kit's hold buffers are weak (xp67) cells, which the dont_use list bars with the others. Hold repair alone may use
 # them: one gives the delay of three or four plain buffers.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -149,3 +153,9 @@ foreach tag $vt_tags {
 }
 set layer_tech $platform/KLayout/asap7.lyt
 set cell_gds_pattern $platform/gds/asap7sc7p5t_28_%s_220121a.gds
+
+# Grade overrides
+# A grade's build names its own settings file, which changes the values above and adds its own.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -597,8 +597,11 @@ class Checker:
             out = design.pins.get(chain['out'], {}).get('net')
             if out is None or self.through_repeaters(design, out) != expected:
                 faults.append('%s: %s not driven by its last flop' % (label, chain['out']))
+        # Spare flops, which the settings' spare cells name, stay off the chains
+        spare_masters = set(tcl_words(self.settings.get('spare_cells', '')))
         loose = [name for name in design.components if name not in seen and name not in first
-                 and re.match(r'(DFF|SDF|DHL|DLL)', design.master_of(name))]
+                 and re.match(r'(DFF|SDF|DHL|DLL)', design.master_of(name))
+                 and not (re.fullmatch(r'spare_\d+_\d+', plain(name)) and design.master_of(name) in spare_masters)]
         if loose:
             faults.append('%d flops in no chain, first %s' % (len(loose), plain(loose[0])))
         longest = max((len(c['members']) for c in chains), default=0)

@@ -9,14 +9,21 @@ set corner $::env(PATHS_CORNER)
 set check [dict get {ss setup ff hold} $corner]
 set side [dict get {setup max hold min} $check]
 
+# A placed database is timed with ideal clocks and the placement's estimate of the wires.
+set placed [expr {[info exists ::env(PATHS_STAGE)] && $::env(PATHS_STAGE) eq "4_place"}]
+
 read_db $::env(PATHS_DB)
 read_corner $corner
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
 
 # Parasitics
 # A SPEF file given in PATHS_SPEF (one written by another extractor, say) replaces the flow's own extraction.
-if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+if {$placed} {
+    source $rc_script
+    estimate_parasitics -placement
+    set parasitics "placement estimate, ideal clocks"
+} elseif {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
     read_spef $::env(PATHS_SPEF)
     set parasitics $::env(PATHS_SPEF)
 } else {

@@ -13,6 +13,9 @@ SETTINGS = ('vt_tags', 'macro_masters', 'cell_lef_pattern', 'macro_lef_pattern',
 # Taps, fill and decaps
 PHYSICAL = ('CORE SPACER', 'CORE WELLTAP', 'ENDCAP')
 
+# Spare cells, as the placement stage names them
+SPARE = re.compile(r'spare_\d+_\w+')
+
 
 class CheckError(Exception):
     pass
@@ -157,15 +160,20 @@ class Targets:
         end = self.utilization(final)
         print('INFO utilization: %s %.2f%%, %+.2f points from the floorplan' % (final, end, end - start))
 
+    # Spare cells are counted apart and left out of the share
     def check_slvt(self, final, limit):
         _, components = read_components(final)
-        cells = [master for master in components.values() if self.kind(master) == 'cell']
+        cells = [master for name, master in components.items() if self.kind(master) == 'cell'
+                 and not SPARE.fullmatch(plain(name))]
+        spares = sum(bool(SPARE.fullmatch(plain(name))) for name in components)
         slvt = sum(master.endswith('_SL') for master in cells)
         if not cells:
             raise CheckError('%s holds no standard cells' % final)
         share = 100.0 * slvt / len(cells)
-        self.result(share <= limit, 'SLVT share', '%d of %d standard cells (%.1f%%), limit %.0f%%'
+        self.result(share <= limit, 'SLVT share', '%d of %d standard cells of the function (%.1f%%), limit %.0f%%'
                     % (slvt, len(cells), share, limit))
+        if spares:
+            print('INFO cells: %d of the function and %d spare' % (len(cells), spares))
 
     def check_chains(self, path, netlist):
         if not os.path.exists(path):
