@@ -53,7 +53,7 @@ grade: $(GRADE_DESIGN)
 
 # Worst path of each class at placement, SS, with ideal clocks, the classes of release 1.1 added
 grade-place-paths: grade-place
-	@$(GRADE_MAKE) PATHS_DIR=$(GRADE)/place_paths PATHS_STAGE=4_place PATHS_CLASSES=eco/stats_paths.tcl \
+	@$(GRADE_MAKE) PATHS_DIR=$(GRADE)/place_paths PATHS_STAGE=4_place PATHS_CLASSES=grade/paths.tcl \
 	    $(GRADE)/place_paths/paths_by_class.txt
 
 # Spare list
@@ -86,7 +86,7 @@ signoff-grade: grade-handoff
 # Worst path of each class on the routed grade, the classes of release 1.1 added
 .PHONY: grade-report-paths grade-pictures
 grade-report-paths: $(GRADE_DESIGN)
-	@$(GRADE_MAKE) report-paths PATHS_DIR=$(GRADE)/paths PATHS_CLASSES=eco/stats_paths.tcl
+	@$(GRADE_MAKE) report-paths PATHS_DIR=$(GRADE)/paths PATHS_CLASSES=grade/paths.tcl
 
 # Layout and clock pictures of the routed grade, beside those of 1.0
 grade-pictures: $(GRADE_DESIGN)

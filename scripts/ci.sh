@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, then the flow through global placement with its checks
+# Landing checks: function, then the flow through global placement with its checks, for 1.0 and grade 8000
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -37,8 +37,13 @@ step check-scan make check-scan
 step check-scan-selftest make check-scan-selftest
 step check-reset-x make check-reset-x
 step check-reset-x-selftest make check-reset-x-selftest
+step grade-copy make grade-copy
+step function-grade signoff run signoff/huaraz_sch_8000.toml --only lock,design --out build/ci/function_grade -j 8
+step grade-place make grade-place
+step early-grade signoff run signoff/huaraz_sch_8000.toml --early build/g8000/layout/4_place.def \
+    --out build/ci/early_grade -j 8
 grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/function_stats.log \
-    build/ci/early.log 2>/dev/null
+    build/ci/early.log build/ci/function_grade.log build/ci/early_grade.log 2>/dev/null
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
