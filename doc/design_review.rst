@@ -335,3 +335,58 @@ Three more cases were worked through the patched RTL and hold.
        packet can be taken. The clear then waits for the wake-up, if its region sleeps, and takes effect at the edge
        that takes it.
      - bench run stats_back_to_back
+
+Grade 8000
+----------
+
+The plan of grade 8000 (``mclk`` at 1.0 GHz) was worked through against the requirements and the records of the
+released block, with its budgets recomputed at 1,000 ps. It had five faults (30 to 34), and each was fixed in the
+plan before the layout started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The slack table left out the logic that 1.1 added, which loses 111 ps like the rest. The statistics clear into
+       the region hold counts, which feed the regional gates' enables, falls from +64.2 to about -47 ps. The hazards
+       quoted 1.0's insertion delay and port-register spread instead of 1.1's (342.0 and 23.5 ps).
+     - serious
+     - The table and the hazards take the figures of run R15, and each queue's counters are placed beside its grant
+       logic.
+     - the worst path of every class, the 1.1 classes included, at placement (run R17, ``make grade-place-paths``)
+       and on the routed grade (``make grade-report-paths``, sign-off's ``slack`` check of
+       ``signoff/huaraz_sch_8000.toml``)
+   * - 31
+     - The plan offered one more stage on the completion path. A completion accepted in cycle ``a`` already reaches
+       the mask at ``a + 6``, so the stage would put it past the specification's seven cycles, and the throttle unit
+       testbench would fail.
+     - serious
+     - The path may be shortened only between its existing registers, never by another stage.
+     - the throttle unit testbench and the throttle run of the top-level testbench on the grade's copy (sign-off's
+       ``bench`` check of the grade). No stage was added, since no RTL patch was needed.
+   * - 32
+     - Spare flops with tied clock pins read as unclocked registers in every mode, which fails the placed-design
+       check and sign-off's constraint checks.
+     - serious
+     - Each spare flop is clocked from a leaf of the nearest regional gated tree, with its data inputs tied, and is
+       kept off the chains.
+     - the placed-design check, sign-off's ``constrained`` and ``structure`` checks, and the own clock and idle power
+       checks on the grade
+   * - 33
+     - ``scan_en`` reaches the SE pins of the 44 flops of the ``hclk`` chain, so timing it in shift from an ``mclk``
+       input delay alone makes a crossing into ``hclk`` that is not listed.
+     - moderate
+     - The shift constraints give ``scan_en`` an input delay on each clock.
+     - sign-off's ``crossings`` and ``slack`` checks in shift on the grade
+   * - 34
+     - The reset-port row had the wrong sign. The reset ports are bound by the 1.0 ns maximum delay and their input
+       delay falls from 444 to 400 ps, so ``mrst_n`` gains 44 ps rather than losing 41.
+     - minor
+     - The row is corrected, and the room pays for a hold cell ahead of the ``mrst_n`` synchronizer.
+     - the reset-port class at SS and FF on the grade (``make grade-report-paths``), sign-off's ``slack`` check

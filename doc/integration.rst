@@ -155,6 +155,7 @@ into ``build/handoff/``. ``make stats-handoff`` writes those of release 1.1 from
 its LEF is 1.0's to the byte, and its scan chain file lists 140 more flops, 70 at the start
 of one chain of each channel queue (381 flops each). Its netlist, SPEF, Liberty and SDC are those of the 1.1 block. Timing
 views exist for the two corners that sign-off times, SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+Those of grade 8000 are in section Grade 8000 (release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,47 @@ final scan netlist and is set in the netlist's port list. The scan chain file gi
 length (at most 380 flops) and polarity, and its flops from ``scan_in`` to ``scan_out`` by their names in the
 netlist. Every flop passes its inverted output on, so a chain with an odd count of inversions gives out the
 complement of what was shifted in.
+
+Grade 8000 (release 2.0)
+------------------------
+
+Grade 8000 is the function of release 1.1 with ``mclk`` at 1.0 GHz (1,000 ps), for DDR5-8000 channels at 1:4. It is
+laid out afresh with the outline, ports, pin positions, pin order and power pins of release 1.1, so it drops into the
+slot of 1.1. The port budgets above stay the same in ps. The south ports take 40% of the period as before, which is
+400 ps for ``mrst_n`` in the functional mode. ``mrst_n`` must still be held low for 32 ``mclk`` cycles, which is
+32 ns at the grade's clock.
+
+Each release has its own set of hand-off views, with the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Written by
+     - Folder
+   * - 1.0 (and 1.0.1)
+     - ``make handoff``
+     - ``build/handoff/``
+   * - 1.1
+     - ``make stats-handoff``
+     - ``build/stats/handoff/``
+   * - 2.0 (grade 8000)
+     - ``make grade-handoff``
+     - ``build/g8000/handoff/``
+
+The grade's set holds the GDS, the LEF, the netlist, the scan chain file, the Liberty models and SPEF at SS and FF,
+and the SDC of each mode and corner, as listed in section Hand-off views. It adds the spare list,
+``huaraz_sch_spares.txt``.
+
+In the grade ``scan_en`` is timed in shift against both ``mclk`` and ``hclk``, with an input delay of at most 4.0 ns
+and at least 0 from the clock's mean arrival at the registers. The tester may therefore change it between shift and
+capture with the clocks running, within 4.0 ns after a shift edge, and need not stop the clocks. Releases 1.0 and 1.1
+keep the rule of section Scan and test modes, and ``scan_en`` must settle there with the clocks stopped. In the
+functional mode ``scan_en`` must be held low in every release.
+
+The spares serve a later metal-only change. The block holds 40 groups spread over the core, about one every 30 um.
+Each group has three inverters, a NAND2, a NOR2, two AO22 (one of which stands in for the 2:1 multiplexer that the
+kit lacks), a buffer, a flop and a tie-low cell. Every spare input is tied low and every output is open. The flop is
+clocked from a leaf of the gated tree of its region, and its data inputs are tied low. The spare list gives each
+spare's instance, master, place and region, so that a change can pick the group nearest the logic it touches. No
+spare is on a scan chain.

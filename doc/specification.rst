@@ -1272,3 +1272,124 @@ The open points of this plan are:
   state that no port shows. The unit testbenches in ``tb/units`` (``make bench-units``, in CI) check each of these
   rules on the unit itself, and ``make bench-units-selftest`` shows each testbench failing on a copy of its unit with
   the rule broken. They are not part of sign-off, so they do not count in its mutation score.
+
+Grade 8000
+----------
+
+Grade 8000 is the function of release 1.1, statistics included, with ``mclk`` at 1.0 GHz (1,000 ps) for DDR5-8000
+channels at 1:4. It is laid out afresh in the same outline of 157.248 x 248.4 um, with the same ports, pin positions,
+pin order and 17 macros, so it drops into the slot of release 1.1. Placement, clock trees and routing are new.
+``hclk``, the shift mode and every target not named below stay as they are. The grade is released as 2.0.
+
+Two of the specification's limits change. The ``mclk`` period in the functional mode is 1,000 ps. Static IR drop is
+judged with 2.8 mW per SRAM macro instead of 2.5 mW, because an SRAM's power follows its clock (2.5 x 1,000 / 900 =
+2.78). The port budgets stay in ps (400 ps west, 550 ps east, 450 ps north). They are the neighbours' clock-to-output
+delay and wire, which do not shrink with our clock. The other ``mclk`` ports, and every port in shift, keep 40% of
+the period, which gives 400 ps for the ``mclk`` ports in the functional mode. The uncertainty stays at 33 ps for setup
+and 8 ps for hold.
+
+Synthesis prices SLVT lower than in 1.0 (a leakage price of 0.04 against 0.2), and the repair steps may use SLVT.
+SLVT must stay at or under 35% of the function's cells. Leakage was 0.115 mW of the 3.48 mW of idle power at TT in
+run R08, so even ten times as much would leave the idle share near 12% against the specification's 15%.
+
+The grade carries spare cells for a later metal-only change. There are 40 groups on a grid of 5 columns by 8 rows
+over the core, about one every 30 um. Each group holds three ``INVx1``, a ``NAND2x1``, a ``NOR2x1``, two ``AO22x1``,
+a ``BUFx2``, a ``DFFHQNx1`` flop and a ``TIELO`` cell, 400 cells in all. The kit has no 2:1 multiplexer cell, so the
+second ``AO22x1`` stands for one. Every spare input is tied low by the group's tie cell, and the outputs are left
+open. A flop with a tied clock would be an unclocked register in every timing check, so each spare flop is clocked
+from the gated net of the region whose registers lie nearest, and the tree builder hangs it on a leaf of that region.
+The spares go in after the chains are stitched, so none of them is on a chain. A grid point that falls inside a macro
+moves to the nearest free point. The flow ends by writing the spare list (instance, master, place and region), which
+is handed off with the other views. Cell counts give the function's cells and the spares apart.
+
+In 1.0 and 1.1 ``scan_en`` is held by case analysis in both modes, so it is timed in neither. The grade keeps it at
+0 in the functional mode and times it in shift as a data input under the 40% rule, with an input delay of at most
+4,000 ps of the 10,000 ps shift period and at least 0. It is timed against both clocks, because it also reaches the
+SE pins of the 44 flops of the ``hclk`` chain. Its hold at FF is repaired at the root of its tree. A ``BUFx12f``
+drives the tree from the port, and hold cells stand between the port and that buffer, as many as the tree's hold
+needs, which may be none.
+
+The reset ports are bound by the 1.0 ns maximum delay and not by the ``mclk`` period. Their input delay falls from
+444 ps to 400 ps (40% of the period), so ``mrst_n`` gains 44 ps. The grade spends part of that room on one hold cell
+(``HB1xp67``) ahead of the first stage of the ``mrst_n`` synchronizer.
+
+Every class of path at 1,111 ps loses the full 111 ps at the new period, because the port budgets stay in ps. The
+table gives the worst path of each class, setup at SS, from run R08 for the 1.0 logic and run R15 for the logic that
+1.1 added. The column at 1,000 ps is the same logic less 111 ps. Everything else has more than 130 ps at 1,111 ps.
+
+.. list-table:: Slack table at 1,000 ps
+   :header-rows: 1
+
+   * - Class
+     - Slack at 1,111 ps
+     - Slack at 1,000 ps, same logic
+     - Cells on the path
+   * - Grant loop, channel 0
+     - +63.1
+     - -48
+     - 24
+   * - Grant loop, channel 1
+     - +59.0
+     - -52
+     - 23
+   * - Completion to mask
+     - +57.3
+     - -54
+     - 25
+   * - ``eng_res_valid`` into the 512 result enables (north, 450 ps)
+     - +47.9
+     - -63
+     - 12
+   * - ``ch0_cmd_ready`` into the credit count (east, 550 ps)
+     - +58.1
+     - -53
+     - 7
+   * - ``ch1_cmd_ready`` into the credit count (east, 550 ps)
+     - +66.7
+     - -44
+     - 10
+   * - Open-row SRAM read into the grant
+     - +97.9
+     - -13
+     - 14
+   * - Queue register into the open-row SRAM address
+     - +111.0
+     - 0
+     - 16
+   * - Output register to ``ch0_wdata``
+     - +98.8
+     - -12
+     - 9
+   * - Statistics clear into the region hold counts (R15)
+     - +64.2
+     - -47
+     -
+   * - Ingress head into the statistics counters (R15)
+     - +73.5
+     - -38
+     -
+   * - Statistics clear into the kernel error counts (R15)
+     - +83.6
+     - -28
+     -
+   * - Reset ports (``mrst_n``, bound by 1.0 ns, R15)
+     - +15.2
+     - about +60 (gains 44 ps)
+     - 1
+
+The gap is closed by three means, in this order: threshold voltage, placement, and last the RTL, as a patch on the 1.1
+patch that keeps every cycle that the specification and the testbench see. The completion path has
+no spare cycle. A completion accepted in cycle ``a`` reaches the average at ``a + 4``, the rate at ``a + 5`` and the
+mask at ``a + 6``, so that path may be shortened only between its existing registers, never by another stage. In the
+grade as built the first two means were enough and no RTL patch was needed. The flow met 1,000 ps with the 1.1 RTL
+as it stands (run R18, see the run records).
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a second build of the same flow scripts in ``build/g8000``, with its settings in the grade folder.
+``grade/grade.mk`` sets the period, the synthesis price of SLVT and the timing of ``scan_en``, and
+``grade/settings.tcl`` holds the layout settings (the spares and the hold cells at the roots). The design is the 1.0
+RTL with the 1.1 patch applied to a copy. The constraints are the same two files as 1.0's. They take the grade's
+period (``MCLK_PERIOD``) and the timing of ``scan_en`` (``SCAN_EN_TIMED``) from the environment, so 1.0 and 1.1
+build bit for bit as before, and their routed DEF and netlists keep their checksums.
