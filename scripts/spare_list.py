@@ -78,8 +78,12 @@ def main():
             if 'CLK' in instances[name][1]:
                 groups[SPARE.match(name).group(1)] = region_of(name, instances, drivers)
         rows = []
-        for name, (master, x, y) in sorted(places.items(), key=lambda item: tuple(
-                int(part) if part.isdigit() else part for part in SPARE.match(item[0]).groups())):
+        def order(name):
+            group, index = SPARE.match(name).groups()
+            return int(group), int(index) if index.isdigit() else -1
+
+        for name in sorted(places, key=order):
+            master, x, y = places[name]
             group = SPARE.match(name).group(1)
             if group not in groups:
                 raise CheckError('spare group %s has no flop' % group)
