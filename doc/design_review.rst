@@ -357,8 +357,8 @@ plan before the layout started.
        the region hold counts, which feed the regional gates' enables, falls from +64.2 to about -47 ps. The hazards
        quoted 1.0's insertion delay and port-register spread instead of 1.1's (342.0 and 23.5 ps).
      - serious
-     - The table and the hazards take the figures of run R15, and each queue's counters are placed beside its grant
-       logic.
+     - The table and the hazards take the figures of run R15. Placing each queue's counters beside its grant logic
+       was kept in hand, and was not needed: the 1.1 classes were positive at placement without it (run R17).
      - the worst path of every class, the 1.1 classes included, at placement (run R17, ``make grade-place-paths``)
        and on the routed grade (``make grade-report-paths``, sign-off's ``slack`` check of
        ``signoff/huaraz_sch_8000.toml``)
@@ -390,3 +390,25 @@ plan before the layout started.
      - minor
      - The row is corrected, and the room pays for a hold cell ahead of the ``mrst_n`` synchronizer.
      - the reset-port class at SS and FF on the grade (``make grade-report-paths``), sign-off's ``slack`` check
+   * - 35
+     - Each spare group's tie net had the name of its tie cell. A Verilog reader refuses a cell and a signal of one
+       name, so sign-off could not read the routed netlist, and its parasitics check found the 40 tie nets without
+       parasitics.
+     - serious
+     - The tie nets are named ``spare_N_low``.
+     - sign-off's ``structure``, ``equiv``, ``rtl`` and ``parasitics`` checks of the grade (run R18 and the run of
+       record)
+   * - 36
+     - Grid points inside a macro moved to the nearest free point, and two pairs of them to the same point, so two
+       groups lay on one another.
+     - moderate
+     - A placed group blocks its own place. The nearest two of the 40 groups now stand 3.0 um apart, and no cell is
+       more than 2.9 um from its group's centre.
+     - the spare list of the grade (``make grade-handoff``), sign-off's ``placement`` check
+   * - 37
+     - The written timing model states the hold of ``host_req_valid`` at SS 5.2 ps more pessimistic than the block
+       (-9.81 against -15.01 ps, rising data). The same 5 ps stand in the 1.0 model (-65.41 against -70.47 ps), but
+       there a larger arc of the port group hid them. The cause inside the model writer was not found.
+     - minor
+     - None yet. The model errs on the safe side for the integrator, and the arc is listed as open.
+     - ``make check-handoff-liberty`` on the grade, which fails on this arc

@@ -1381,8 +1381,10 @@ The gap is closed by three means, in this order: threshold voltage, placement, a
 patch that keeps every cycle that the specification and the testbench see. The completion path has
 no spare cycle. A completion accepted in cycle ``a`` reaches the average at ``a + 4``, the rate at ``a + 5`` and the
 mask at ``a + 6``, so that path may be shortened only between its existing registers, never by another stage. In the
-grade as built the first two means were enough and no RTL patch was needed. The flow met 1,000 ps with the 1.1 RTL
-as it stands (run R18, see the run records).
+grade as built the first means was enough. With SLVT priced lower, the grant loops and the completion path were
+positive at placement, the two classes that missed there were weak drivers on long wires, and the flow's repair after
+the tree mended them by sizing (runs R17 and R18). The placement has no groups or fences, and the grade has no RTL
+patch of its own.
 
 How the grade is built
 ~~~~~~~~~~~~~~~~~~~~~~

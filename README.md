@@ -134,6 +134,28 @@ queue 0 that no size brings under the flow's slew estimate of 55 ps (51.8 ps at 
 session with every scene loaded (5.7 ps with its scene alone; sign-off's worst hold is +9.7 ps), since no cell fits in
 its 15.2 ps of setup against the reset ports' 1.0 ns.
 
+## Release 2.0 (grade 8000)
+
+Grade 8000 is the function of release 1.1 with `mclk` at 1.0 GHz (1,000 ps), for DDR5-8000 channels at 1:4. It is
+laid out afresh in the outline of 1.1, with the same ports, pin positions, pin order and 17 macros, so it drops into
+the slot of 1.1. `make grade` builds it in `build/g8000` with the same flow scripts and the settings in
+[grade/](grade/grade.mk): the 1.1 patches on a copy of the 1.0 RTL, synthesis at 1,000 ps with SLVT priced lower,
+`scan_en` timed in shift, 400 spare cells in 40 groups for later metal-only changes, and a hold cell ahead of the
+`mrst_n` synchronizer. Its sign-off configuration is `signoff/huaraz_sch_8000.toml`, with the grade's locked limits
+and a `[frozen]` table that keeps the ports, pins, pin order and outline of the routed 1.1 block. The constraints are
+1.0's two files, which take the grade's period and `scan_en` timing from the environment, so 1.0 and 1.1 still build
+to the same routed DEF and netlists (checksums in [runs/r18_grade_8000.rst](runs/r18_grade_8000.rst)). The grade
+is specified in the specification's section Grade 8000, reviewed in the design review (findings 30 to 34), and its
+hand-off set is described in the integration notes (section Grade 8000 (release 2.0)).
+
+GRADE_STATUS
+
+| Target | Specification | 1.1 (R15) | Grade 8000 (GRADE_RUN) |
+|---|---|---|---|
+GRADE_TABLE
+
+GRADE_OPEN
+
 ## Using it
 
 The tools the project needs are installed on the build machine: the `signoff` command (the sign-off), the synthesis,
@@ -143,12 +165,14 @@ larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off |
+| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000 |
 | `make` | synthesis and the layout flow through placement |
 | `make model` | the two Murphi models (outside CI) |
 | `make bench`, `make bench-units` | every run of the top-level testbench, and the unit testbenches, in the simulator |
-| `make signoff` | release 1.0 and then release 1.1: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about 55 minutes each on a 15-core host; start it in the background); `SIGNOFF_ARGS` and `SIGNOFF_STATS_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
-| `make signoff-released`, `make signoff-stats` | the sign-off of release 1.0 alone, or of release 1.1 alone |
+| `make signoff` | release 1.0, then release 1.1, then grade 8000: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about an hour each on a 15-core host, three hours in all; start it in the background); `SIGNOFF_ARGS`, `SIGNOFF_STATS_ARGS` and `SIGNOFF_GRADE_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
+| `make signoff-released`, `make signoff-stats`, `make signoff-grade` | the sign-off of release 1.0, of release 1.1 or of grade 8000 alone |
+| `make grade`, `make grade-handoff`, `make grade-checks` | grade 8000: the patched copy in `build/g8000`, its synthesis at 1,000 ps and the flow to GDS; its hand-off views with the spare list in `build/g8000/handoff`; its own checks |
+| `make grade-place-paths`, `make grade-report-paths`, `make grade-pictures` | the worst path of each class of the grade at placement or on the routed block; its layout and clock pictures for `doc/` |
 | `make stats`, `make stats-handoff` | release 1.1: the patched copy in `build/stats`, its synthesis, the ECO stage on the routed 1.0 block, the finish and GDS; its hand-off views in `build/stats/handoff` |
 | `make stats-report-paths` | the worst path of each class on the 1.1 block, the classes of the change among them (`build/stats/paths`) |
 | `make handoff` | GDS, LEF, netlist, scan chain file, Liberty and SPEF at SS and FF, and one SDC per mode and corner |
