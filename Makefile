@@ -190,13 +190,16 @@ signoff:
 	    echo "release 1.0 exit $$released, release 1.1 exit $$stats, grade 8000 exit $$grade"; \
 	    test $$released -eq 0 -a $$stats -eq 0 -a $$grade -eq 0
 
+# $(call signoff_and_checks,CONFIGURATION,ARGUMENTS,OWN CHECKS,LABEL): sign-off of signoff/CONFIGURATION.toml, then
+# the own checks, which run even when sign-off fails
+signoff_and_checks = signoff run signoff/$(1).toml -j 4 $(2) | tee build/signoff/$(1).log; verdict=$${PIPESTATUS[0]}; \
+    $(3); own=$$?; echo "$(4)sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
+
 signoff-released: $(LAYOUT)/final.gds handoff
 	@mkdir -p build/signoff
-	@signoff run signoff/huaraz_sch.toml -j 4 $(SIGNOFF_ARGS) | tee build/signoff/huaraz_sch.log; verdict=$${PIPESTATUS[0]}; \
-	    $(MAKE) -k CLOCK_STAGE=final POWER_STAGE=final TARGETS_STAGE=final \
-	        check-clocks clock-trunk check-scan check-reset-x check-power check-targets check-floorplan \
-	        check-handoff-sdc check-handoff-liberty; own=$$?; \
-	    echo "sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
+	@$(call signoff_and_checks,huaraz_sch,$(SIGNOFF_ARGS),$(MAKE) -k CLOCK_STAGE=final POWER_STAGE=final \
+	    TARGETS_STAGE=final check-clocks clock-trunk check-scan check-reset-x check-power check-targets check-floorplan \
+	    check-handoff-sdc check-handoff-liberty,)
 
 # Checks and pictures
 check-floorplan: $(LAYOUT)/4_place.odb

@@ -79,9 +79,7 @@ grade-checks: $(GRADE_DESIGN)
 SIGNOFF_GRADE_ARGS ?=
 signoff-grade: grade-handoff
 	@mkdir -p build/signoff
-	@signoff run signoff/huaraz_sch_8000.toml -j 4 $(SIGNOFF_GRADE_ARGS) | tee build/signoff/huaraz_sch_8000.log; \
-	    verdict=$${PIPESTATUS[0]}; $(MAKE) grade-checks; own=$$?; \
-	    echo "grade 8000 sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
+	@$(call signoff_and_checks,huaraz_sch_8000,$(SIGNOFF_GRADE_ARGS),$(MAKE) grade-checks,grade 8000 )
 
 # Worst path of each class on the routed grade, the classes of release 1.1 added
 .PHONY: grade-report-paths grade-pictures

@@ -7,42 +7,23 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from targets import CheckError, clock_cell, plain, read_netlist  # noqa: E402
+from targets import CheckError, clock_cell, plain, read_components, read_netlist  # noqa: E402
 
 SPARE = re.compile(r'spare_(\d+)_(\w+)$')
 GATE = re.compile(r'u_clocking/u_gate_(\w+)/u_cell$')
 
 
-# Place of each spare component, in um
+# Master and place of each spare component, in um
 def read_places(path):
-    if not os.path.exists(path):
-        raise CheckError('%s is missing' % path)
-    scale = 1000.0
     places = {}
-    inside = False
-    statement = []
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if not inside:
-            if words[0] == 'UNITS':
-                scale = float(words[3])
-            inside = words[0] == 'COMPONENTS'
-            continue
-        if words[:2] == ['END', 'COMPONENTS']:
-            return places
-        statement += words
-        if statement[-1] != ';':
-            continue
-        name = plain(statement[1])
-        if statement[0] == '-' and SPARE.match(name):
-            if 'PLACED' not in statement and 'FIXED' not in statement:
-                raise CheckError('%s is not placed' % name)
-            at = statement.index('(')
-            places[name] = (statement[2], float(statement[at + 1]) / scale, float(statement[at + 2]) / scale)
-        statement = []
-    raise CheckError('%s ends before END COMPONENTS' % path)
+    _, masters = read_components(path, places)
+    spares = {}
+    for name, master in masters.items():
+        if SPARE.match(plain(name)):
+            if name not in places:
+                raise CheckError('%s is not placed' % plain(name))
+            spares[plain(name)] = (master, *places[name])
+    return spares
 
 
 # The regional gate above a flop's clock pin, through the tree's buffers and inverters

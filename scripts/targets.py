@@ -63,8 +63,9 @@ def clock_cell(master):
     return next((pins for prefix, pins in CLOCK_CELLS.items() if master.startswith(prefix)), None)
 
 
-# Die and the master of each component, read no further than the end of COMPONENTS
-def read_components(path):
+# Die and the master of each component, read no further than the end of COMPONENTS; PLACES, where given, gets the
+# lower left corner of each placed component in um
+def read_components(path, places=None):
     if not os.path.exists(path):
         raise CheckError('%s is missing' % path)
     scale = 1000.0
@@ -92,6 +93,9 @@ def read_components(path):
             if statement[-1] == ';':
                 if statement[0] == '-':
                     masters[statement[1]] = statement[2]
+                    if places is not None and '(' in statement:
+                        at = statement.index('(')
+                        places[statement[1]] = (float(statement[at + 1]) / scale, float(statement[at + 2]) / scale)
                 statement = []
         else:
             raise CheckError('%s ends before END COMPONENTS' % path)
