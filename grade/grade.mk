@@ -77,7 +77,8 @@ grade-checks: $(GRADE_DESIGN)
 
 # SIGNOFF_GRADE_ARGS=--record renews the grade's rows of runs/signoff.csv.
 SIGNOFF_GRADE_ARGS ?=
-signoff-grade: grade-handoff
+# The frozen table starts from the routed 1.1 block, which the ECO stage writes beside its database.
+signoff-grade: grade-handoff $(STATS_LAYOUT)/7_eco.odb
 	@mkdir -p build/signoff
 	@$(call signoff_and_checks,huaraz_sch_8000,$(SIGNOFF_GRADE_ARGS),$(MAKE) grade-checks,grade 8000 )
 
