@@ -407,8 +407,18 @@ plan before the layout started.
      - the spare list of the grade (``make grade-handoff``), sign-off's ``placement`` check
    * - 37
      - The written timing model states the hold of ``host_req_valid`` at SS 5.2 ps more pessimistic than the block
-       (-9.81 against -15.01 ps, rising data). The same 5 ps stand in the 1.0 model (-65.41 against -70.47 ps), but
+       (14.27 against 9.07 ps, rising data, and -9.81 against -15.01 ps before the tree bound of R18). The same 5 ps stand in the 1.0 model (-65.41 against -70.47 ps), but
        there a larger arc of the port group hid them. The cause inside the model writer was not found.
      - minor
      - None yet. The model errs on the safe side for the integrator, and the arc is listed as open.
      - ``make check-handoff-liberty`` on the grade, which fails on this arc
+   * - 38
+     - The locked testbench's four-bank rotation (run ``rows``) stops the host traffic once 350 commands have left
+       and expects 396 row hits from 400 requests. That holds only while ``hclk`` is faster than ``mclk``. At
+       1,000 ps the clocks are equal, 37 requests are still inside the block when the traffic stops, and the run
+       fails with 359 hits on the 363 requests sent, every one but the first of each bank.
+     - serious
+     - None in the block, which cannot make the host send faster. The run stays in and fails, and it is listed in
+       ``signoff/pending`` with the checks that need every run to pass (``coverage``, ``mutants``).
+     - sign-off's ``bench`` check of the grade (runs R19 and R20), the simulator's traces of the run at 1,111 and
+       1,000 ps

@@ -1391,7 +1391,9 @@ How the grade is built
 
 The grade is a second build of the same flow scripts in ``build/g8000``, with its settings in the grade folder.
 ``grade/grade.mk`` sets the period, the synthesis price of SLVT and the timing of ``scan_en``, and
-``grade/settings.tcl`` holds the layout settings (the spares and the hold cells at the roots). The design is the 1.0
+``grade/settings.tcl`` holds the layout settings (the spares, the hold cells at the roots, and a bound of 25 ps
+instead of 40 on the skew that the tree builder may spend inside each regional tree, which keeps the output
+registers of the channel queues nearer the mean arrival). The design is the 1.0
 RTL with the 1.1 patch applied to a copy. The constraints are the same two files as 1.0's. They take the grade's
 period (``MCLK_PERIOD``) and the timing of ``scan_en`` (``SCAN_EN_TIMED``) from the environment, so 1.0 and 1.1
 build bit for bit as before, and their routed DEF and netlists keep their checksums.

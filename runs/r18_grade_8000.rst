@@ -87,3 +87,46 @@ Sign-off groups on the result
 ``size``, and failed ``parasitics`` and every check that reads the netlist, for the tie-net names above. ``--only
 logic`` on the renamed layout passed ``size``, ``structure``, ``equiv``, ``crossings`` (8 items, ``scan_en`` timed
 against both clocks in shift), ``rtl`` and ``frozen`` (ports, pins, pin order and outline of the routed 1.1 block).
+
+Clock trees
+-----------
+
+The own clock check of the second run met every target, but with less room than the plan asked for: insertion
+340.4 ps against 350, and the ``mclk`` port registers 23.9 ps from the mean against 25 (1.1 had 342.0 and 23.5).
+The farthest port register was ``u_chq0.u_output.out_data_q[977]``, the last leaf of channel queue 0's tree, so the
+builder had spent its skew budget inside that tree. A third run bounded that budget at 25 ps instead of 1.0's 40
+(``clock_max_skew`` in ``grade/settings.tcl``). A bound of 15 ps gave the same trees to the bit, so 25 was kept.
+
+.. list-table:: Third run against the second (own checks and flow timing)
+   :header-rows: 1
+
+   * - Figure
+     - Skew bound 40 ps
+     - Skew bound 25 ps
+   * - mclk insertion, skew (ps)
+     - 340.4, 39.2
+     - 341.3, 36.7
+   * - mclk port spread (ps)
+     - 23.9
+     - 22.2
+   * - hclk insertion, skew, spread (ps)
+     - 68.5, 3.9, 2.6
+     - 94.5, 3.5, 1.5
+   * - Regional gates reached (ps)
+     - 144.3 to 147.3
+     - 143.4 to 146.5
+   * - Setup at SS, hold at FF, flow (ps)
+     - +14.8, +5.1
+     - +25.4, +12.5
+   * - Cells (spares included), SLVT share of the function's cells
+     - 89,337, 6.8%
+     - 89,795, 5.8%
+   * - Idle power against full load
+     - 10.03%
+     - 10.40%
+
+The third run's own checks passed, but for ``check-handoff-liberty`` (finding 37 of the design review): clocks,
+trunk, scan shift through all 48 chains, the four-state reset run, idle power (4.015 mW idle, 38.595 mW full load at
+TT), SLVT, chains (48, longest 315 flops), floorplan (8 checks) and the hand-off SDC against the block in both modes
+at both corners. The spare list holds 400 cells in 40 groups: 13 groups clocked from the ``chq1`` tree, 13 from
+``kernel``, 12 from ``chq0`` and 2 from ``stage1``. This run's layout is the one that R20 signed off.
