@@ -312,7 +312,8 @@ Each release has its own set of hand-off views, with the same file names.
 
 The grade's set holds the GDS, the LEF, the netlist, the scan chain file, the Liberty models and SPEF at SS and FF,
 and the SDC of each mode and corner, as listed in section Hand-off views. It adds the spare list,
-``huaraz_sch_spares.txt``.
+``huaraz_sch_spares.txt``. Note that its SS model states the hold of ``host_req_valid`` 5.2 ps more pessimistic than
+the block itself (design review, finding 37), which errs on the safe side at the top.
 
 In the grade ``scan_en`` is timed in shift against both ``mclk`` and ``hclk``, with an input delay of at most 4.0 ns
 and at least 0 from the clock's mean arrival at the registers. The tester may therefore change it between shift and
