@@ -184,9 +184,61 @@ the table.
      - 0
      - 12,884
 
+   * - R17 grade 8000, first placement at 1,000 ps
+     - 4e99405
+     - placement
+     - 88,237
+     - -164.6
+     - not taken
+     - not run
+     - not run
+     - not run
+     - 19,879 (synthesis)
+   * - R18 grade 8000 through the flow, three runs
+     - 4e99405 to 4da51ae
+     - GDS, sign-off groups
+     - 89,795
+     - +25.4 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0 at the end
+     - 0
+     - 12,785
+   * - R19 grade 8000, first run of record
+     - 745fd39
+     - GDS, full sign-off (FAIL)
+     - 89,337
+     - +41.0
+     - 0
+     - +4.1
+     - 0 at the end
+     - 0
+     - 12,719
+   * - R20 grade 8000, run of record
+     - 4da51ae
+     - GDS, full sign-off (OPEN)
+     - 89,795
+     - +35.1
+     - 0
+     - +9.3
+     - 0 at the end
+     - 0
+     - 12,785
+   * - R21 releases 1.0 and 1.1, release runs
+     - 4e99405
+     - GDS, full sign-off with the release bars (PASS, both)
+     - 89,144; 90,214
+     - +38.7; +38.1
+     - 0
+     - +9.8; +9.7
+     - 0 edges
+     - 0
+     - as R08; as R15
+
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
-and those of R15 (``huaraz_sch_stats``, which replaced R12's); sign-off's record check compares each later full run
-with them.
+those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R20 (``huaraz_sch_8000``, grade 8000 at
+1,000 ps); sign-off's record check compares each later full run with them. The grade's rows R17 to R20 are timed at
+1,000 ps.
 
 .. toctree::
    :maxdepth: 1
@@ -203,3 +255,8 @@ with them.
    r11_first_eco
    r12_release_1_1
    r15_release_1_1
+   r17_grade_8000_placement
+   r18_grade_8000
+   r19_grade_8000_first_record
+   r20_grade_8000_record
+   r21_release_1_0_and_1_1

@@ -6,7 +6,8 @@ with the lock in place. It built the patched copy, synthesized it, ran the flow 
 and ran ``signoff run signoff/huaraz_sch_8000.toml --record`` and the own checks. Sign-off ended in SIGNOFF FAIL
 with 22 checks passed after 5,392 s, while the release runs of 1.0 and 1.1 shared the host.
 
-Every check of timing and layout passed: ``slack`` (36 items), ``clocks``, ``sdc``, ``constrained``,
+Sign-off's timing gave +41.0 ps of setup at SS and +4.1 ps of hold at FF, which passes ``slack`` but is under
+the 5 ps that the block hands off. Every check of timing and layout passed: ``slack`` (36 items), ``clocks``, ``sdc``, ``constrained``,
 ``exceptions``, ``electrical``, ``parasitics``, ``corners``, ``placement``, ``routing``, ``grid``, ``macros``,
 ``drc`` and ``lvs``, with ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``size``. Seven failed, for three
 causes.
