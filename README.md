@@ -18,7 +18,8 @@ tables in the middle and the FIFOs on the west edge. Its clock nets are drawn in
 ended in SIGNOFF PASS with the specification's limits checked against their locked copy: all 28 checks that apply
 passed in both modes at every corner, with extracted parasitics, and every one of the project's own checks passed
 too. The release run R09 repeated it with the release bars (below), and R10 signed off release 1.0.1 the same way.
-Release 1.1 (channel statistics, an ECO on this block) has its own section below. Only SIGNOFF PASS counts as
+Release 1.1 (channel statistics, an ECO on this block) and release 2.0 (grade 8000, the 1.1 function laid out
+afresh with `mclk` at 1.0 GHz, not signed off) have their own sections below. Only SIGNOFF PASS counts as
 signed off. The RTL is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
 ## Targets
@@ -148,13 +149,50 @@ to the same routed DEF and netlists (checksums in [runs/r18_grade_8000.rst](runs
 is specified in the specification's section Grade 8000, reviewed in the design review (findings 30 to 34), and its
 hand-off set is described in the integration notes (section Grade 8000 (release 2.0)).
 
-GRADE_STATUS
+**Status: not signed off, release 2.0 marked so.** The run of record R20, a clean clone of commit 4da51ae beside the
+project (`make signoff-grade SIGNOFF_GRADE_ARGS=--record`), ended in SIGNOFF OPEN: 25 checks passed, timing, layout,
+`frozen`, power and IR drop among them, and what is open is the five rows of `signoff/pending`. The locked
+testbench's four-bank rotation case (run `rows`) stops the host traffic once 350 commands have left and expects all
+400 requests to have been sent by then, which holds only while `hclk` is faster than `mclk`. At 1.0 GHz the clocks
+are equal, 37 requests are still in the block when the traffic stops, and the run fails with 359 row hits, one for
+every command but the first of each bank (design review, finding 38). The run stays in and fails, on the RTL and on
+both netlists, and `coverage` and `mutants`, which need every run to pass, cannot run. The RTL and testbench are
+those of 1.1, which R15 and R16 measured. Of the own checks, `check-handoff-liberty` fails on one arc, the SS hold of
+`host_req_valid`, which the written model states 5.2 ps more pessimistic than the block (finding 37). The release
+run R22 (`SIGNOFF_GRADE_ARGS=--release`) applies bars that allow nothing open, so it cannot pass while these rows
+stand. The 1.0 and 1.1 release bars were run again after the grade's changes to the shared scripts (R21, commit
+4e99405): both SIGNOFF PASS with every own check passing, and both blocks rebuilt to the same DEF and netlists as
+released.
 
-| Target | Specification | 1.1 (R15) | Grade 8000 (GRADE_RUN) |
+| Target | Specification | 1.1 (R15) | Grade 8000 (R20) |
 |---|---|---|---|
-GRADE_TABLE
+| mclk period | 1,111 ps (1.1); 1,000 ps (grade) | 1,111 ps | 1,000 ps |
+| Cells: synthesized; routed function cells; spares | 100,000 at most synthesized; about 400 spares | 77,479; 90,214; none | 77,851; 89,395; 400 in 40 groups |
+| Setup, both modes, SS | met | +38.1 ps | +35.1 ps |
+| Hold, both modes, FF | met, +5 ps handed off | +9.7 ps | +9.3 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 342.0 ps, 44.0 ps | 341.3 ps, 36.7 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 23.5 ps | 22.2 ps (sign-off 22.5 ps) |
+| Regional gate arrival | 130 to 170 ps | 143.3 to 146.7 ps | 143.4 to 146.5 ps |
+| mclk flops behind a regional gate | at least 90% | 91.0% | 91.0% |
+| Idle power / full load (TT) | at most 15% | 10.03% (3.49 of 34.82 mW) | 10.40% (4.02 of 38.60 mW) |
+| Static IR drop per rail | at most 2% | VDD 1.54%, VSS 1.61% (2.5 mW per SRAM) | VDD 1.69%, VSS 1.80% (2.8 mW per SRAM) |
+| SLVT share of the function's cells | at most 35% | 4.2% | 5.8% |
+| Utilization after routing | - | 60.3% | 60.4% |
+| Scan chain length | at most 400 | 381 | 315 |
+| Throughput (grants per channel per mclk cycle) | at least 1.0 | 1.0 | 1.0 |
+| Bench runs passing; mutants; coverage | all; 85%, 70%; 90% | 12 of 12; 96.7%, 90%; 99.5%, 98.7% | 11 of 12 (`rows` fails); not run; not run |
 
-GRADE_OPEN
+The grade's figures are those of R20 and of the own checks on its layout, which the build in the project's folder
+made to the bit ([runs/r20_grade_8000_record.rst](runs/r20_grade_8000_record.rst)). The first placement at 1,000 ps
+is R17, the flow and its trials R18, and the failed first run of record R19, all in [runs/](runs/index.rst). The
+layout of the grade is [doc/layout_8000.png](doc/layout_8000.png) and its clock nets
+[doc/clock_tree_8000.png](doc/clock_tree_8000.png) (`make grade-pictures`). No RTL patch of the grade's own was
+needed: with SLVT priced lower in synthesis, the repair after the clock tree closed every class.
+
+What stays open for the grade, beside what 1.0 and 1.1 left open: the `rows` run of the locked testbench and the
+checks that need it (above); the one pessimistic hold arc of the SS model; `scan_en`, which needed no hold cell at
+its root, so the repair at the root stands untried on a real shortfall; and spare groups pushed off macros, of which
+the nearest two stand 3.0 um apart.
 
 ## Using it
 
