@@ -1315,7 +1315,8 @@ The reset ports are bound by the 1.0 ns maximum delay and not by the ``mclk`` pe
 
 Every class of path at 1,111 ps loses the full 111 ps at the new period, because the port budgets stay in ps. The
 table gives the worst path of each class, setup at SS, from run R08 for the 1.0 logic and run R15 for the logic that
-1.1 added. The column at 1,000 ps is the same logic less 111 ps. Everything else has more than 130 ps at 1,111 ps.
+1.1 added. The third column is the same logic less 111 ps, and the last the routed grade (``make grade-report-paths``
+on the layout of run R20, one scene a session). Everything else has more than 130 ps at 1,111 ps.
 
 .. list-table:: Slack table at 1,000 ps
    :header-rows: 1
@@ -1324,58 +1325,72 @@ table gives the worst path of each class, setup at SS, from run R08 for the 1.0 
      - Slack at 1,111 ps
      - Slack at 1,000 ps, same logic
      - Cells on the path
+     - Routed at 1,000 ps (R20)
    * - Grant loop, channel 0
      - +63.1
      - -48
      - 24
+     - +37.3
    * - Grant loop, channel 1
      - +59.0
      - -52
      - 23
+     - +27.1
    * - Completion to mask
      - +57.3
      - -54
      - 25
+     - +42.5
    * - ``eng_res_valid`` into the 512 result enables (north, 450 ps)
      - +47.9
      - -63
      - 12
+     - +90.3
    * - ``ch0_cmd_ready`` into the credit count (east, 550 ps)
      - +58.1
      - -53
      - 7
+     - +57.0
    * - ``ch1_cmd_ready`` into the credit count (east, 550 ps)
      - +66.7
      - -44
      - 10
+     - +74.4
    * - Open-row SRAM read into the grant
      - +97.9
      - -13
      - 14
+     - +72.5
    * - Queue register into the open-row SRAM address
      - +111.0
      - 0
      - 16
+     - +76.8
    * - Output register to ``ch0_wdata``
      - +98.8
      - -12
      - 9
+     - +34.0
    * - Statistics clear into the region hold counts (R15)
      - +64.2
      - -47
      -
+     - +107.0
    * - Ingress head into the statistics counters (R15)
      - +73.5
      - -38
      -
+     - +227.5
    * - Statistics clear into the kernel error counts (R15)
      - +83.6
      - -28
      -
+     - +304.5
    * - Reset ports (``mrst_n``, bound by 1.0 ns, R15)
      - +15.2
      - about +60 (gains 44 ps)
      - 1
+     - +53.3, with its hold cell
 
 The gap is closed by three means, in this order: threshold voltage, placement, and last the RTL, as a patch on the 1.1
 patch that keeps every cycle that the specification and the testbench see. The completion path has
