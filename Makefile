@@ -195,7 +195,7 @@ signoff:
 signoff_and_checks = signoff run signoff/$(1).toml -j 4 $(2) | tee build/signoff/$(1).log; verdict=$${PIPESTATUS[0]}; \
     $(3); own=$$?; echo "$(4)sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
 
-signoff-released: $(LAYOUT)/final.gds handoff
+signoff-released: $(LAYOUT)/final.gds $(HANDOFF_VIEWS)
 	@mkdir -p build/signoff
 	@$(call signoff_and_checks,huaraz_sch,$(SIGNOFF_ARGS),$(MAKE) -k CLOCK_STAGE=final POWER_STAGE=final \
 	    TARGETS_STAGE=final check-clocks clock-trunk check-scan check-reset-x check-power check-targets check-floorplan \

@@ -292,7 +292,7 @@ slot of 1.1. The port budgets above stay the same in ps. The south ports take 40
 400 ps for ``mrst_n`` in the functional mode. ``mrst_n`` must still be held low for 32 ``mclk`` cycles, which is
 32 ns at the grade's clock.
 
-Each release has its own set of hand-off views, with the same file names.
+Each release has its own set of hand-off views, with the same file names. ``make handoff`` writes all three.
 
 .. list-table::
    :header-rows: 1

@@ -68,6 +68,11 @@ $(HANDOFF)/$(TOP)_spares.txt: $(LAYOUT)/final.def scripts/spare_list.py scripts/
 GRADE_CHECKS := check-clocks clock-trunk check-scan check-reset-x check-power check-targets check-floorplan \
     check-handoff-sdc check-handoff-liberty
 
+# From the project's own folders, make handoff writes the views of every release.
+ifeq ($(LAYOUT),build/layout)
+handoff: stats-handoff grade-handoff
+endif
+
 grade-handoff: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) handoff $(GRADE)/handoff/$(TOP)_spares.txt
 

@@ -48,6 +48,10 @@ another until a placed group blocked its own place. The tie net of each group ha
 Verilog reader refuses (a cell and a signal of one name), so sign-off's logic checks could not read the netlist and
 its parasitics check found the 40 tie nets without parasitics. The nets were renamed (``spare_N_low``).
 
+The spare list's writer (``scripts/spare_list.py``) was seen to fail on a DEF without spares (1.0's
+``final.def``: holds no spare cells), and the floorplan check's exemption of spare flops from the chains on a flop
+named as a spare but of another master (``tests/cases/floorplan_spare_flop``).
+
 ``scan_en`` needed no hold cell. Timed in shift at FF with the tree built, its worst path from the port had
 211.8 ps of hold, so the loop at the root of its tree added none, and only the port buffer of the tree's strength
 stands there. ``mrst_n`` had -31.5 ps of hold at FF in shift before repair and -13.4 ps with the hold cell; the

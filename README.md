@@ -213,7 +213,7 @@ larger disk.
 | `make grade-place-paths`, `make grade-report-paths`, `make grade-pictures` | the worst path of each class of the grade at placement or on the routed block; its layout and clock pictures for `doc/` |
 | `make stats`, `make stats-handoff` | release 1.1: the patched copy in `build/stats`, its synthesis, the ECO stage on the routed 1.0 block, the finish and GDS; its hand-off views in `build/stats/handoff` |
 | `make stats-report-paths` | the worst path of each class on the 1.1 block, the classes of the change among them (`build/stats/paths`) |
-| `make handoff` | GDS, LEF, netlist, scan chain file, Liberty and SPEF at SS and FF, and one SDC per mode and corner |
+| `make handoff` | the hand-off views of every release: GDS, LEF, netlist, scan chain file, Liberty and SPEF at SS and FF, and one SDC per mode and corner, for 1.0 in `build/handoff`, 1.1 in `build/stats/handoff` and grade 8000 in `build/g8000/handoff` with its spare list |
 | `make eco` | the last fixes on the routed block: the change list `flow/eco_changes.tcl`, then repair on extracted wires |
 | `make report-paths`, `make clock-trunk` | the worst path of each class on the routed block; the clock trunk, trees and SRAM clock feeds |
 | `make equivalence` | the equivalence proof of a netlist (`EQ_NETLIST=build/layout/final.v` for the routed one) against the RTL |
