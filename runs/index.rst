@@ -224,6 +224,16 @@ the table.
      - 0 at the end
      - 0
      - 12,785
+   * - R22 grade 8000, release run
+     - 0e25c80
+     - GDS, full sign-off with the release bars (FAIL on the open rows)
+     - 89,795
+     - +35.1
+     - 0
+     - +9.3
+     - 0 at the end
+     - 0
+     - 12,785
    * - R21 releases 1.0 and 1.1, release runs
      - 4e99405
      - GDS, full sign-off with the release bars (PASS, both)
@@ -260,3 +270,4 @@ those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R20 (``hu
    r19_grade_8000_first_record
    r20_grade_8000_record
    r21_release_1_0_and_1_1
+   r22_grade_8000_release

@@ -159,8 +159,11 @@ every command but the first of each bank (design review, finding 38). The run st
 both netlists, and `coverage` and `mutants`, which need every run to pass, cannot run. The RTL and testbench are
 those of 1.1, which R15 and R16 measured. Of the own checks, `check-handoff-liberty` fails on one arc, the SS hold of
 `host_req_valid`, which the written model states 5.2 ps more pessimistic than the block (finding 37). The release
-run R22 (`SIGNOFF_GRADE_ARGS=--release`) applies bars that allow nothing open, so it cannot pass while these rows
-stand. The 1.0 and 1.1 release bars were run again after the grade's changes to the shared scripts (R21, commit
+run R22, a clean clone of commit 0e25c80 (`SIGNOFF_GRADE_ARGS=--release`), applies bars that allow nothing open: it
+ended in SIGNOFF FAIL with 26 checks passed, the comparison with R20's 44 recorded figures among them, and failed
+exactly the four checks of those rows. Release 2.0 is commit 0e25c80, released from R20's layout and marked not
+signed off; the commits after it change documents, `make handoff` (which now writes the views of every release) and a
+self-test case. The 1.0 and 1.1 release bars were run again after the grade's changes to the shared scripts (R21, commit
 4e99405): both SIGNOFF PASS with every own check passing, and both blocks rebuilt to the same DEF and netlists as
 released.
 
