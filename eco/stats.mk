@@ -120,7 +120,9 @@ stats-checks: stats-handoff
 SIGNOFF_STATS_ARGS ?=
 signoff-stats: stats-handoff
 	@mkdir -p build/signoff
-	@$(call signoff_and_checks,huaraz_sch_stats,$(SIGNOFF_STATS_ARGS),$(MAKE) stats-checks,release 1.1 )
+	@signoff run signoff/huaraz_sch_stats.toml -j 4 $(SIGNOFF_STATS_ARGS) | tee build/signoff/huaraz_sch_stats.log; \
+	    verdict=$${PIPESTATUS[0]}; $(MAKE) stats-checks; own=$$?; \
+	    echo "release 1.1 sign-off exit $$verdict, own checks exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
 
 # Unit testbench of the counter unit, on the patched copy, in make bench-units and its self-test
 STATS_UNIT_DIR := $(STATS)/units
