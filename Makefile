@@ -135,20 +135,21 @@ $(HANDOFF_WORK)/written_%.lib $(HANDOFF)/$(TOP)_%.spef: $(LAYOUT)/final.def $(HA
 port_timing = mkdir -p $(dir $(2)) && $(1) $(call run_script,scripts/handoff/port_timing.tcl,$(2))
 
 # The block's own port timing as the model states it: derates in, no clock uncertainty. The model writer leaves out
-# the full adders' carry-to-sum arc, so setup arcs whose worst path runs through one come out short. They are raised
-# to the block's figure before the model is handed off.
+# the full adders' carry-to-sum arc, so setup arcs whose worst path runs through one come out short, and it times the
+# early delay through an AO32 cell shorter than the timer, so hold arcs whose worst path runs through one come out
+# long. Both are moved to the block's figure before the model is handed off.
 $(HANDOFF_WORK)/model_%.txt: $(LAYOUT)/final.def $(HANDOFF_WORK)/views.sdc scripts/handoff/port_timing.tcl
 	@rm -f $@
 	@$(call port_timing,PORT_CORNER=$* PORT_DB=$(LAYOUT)/final.odb PORT_SDC=$(HANDOFF_WORK)/views.sdc PORT_REPORT=$@ \
 	    PORT_NOMINAL_REPORT=$(HANDOFF_WORK)/model_$*_nominal.txt,$(HANDOFF_WORK)/logs/model_$*.log) \
 	    || { tail -20 $(HANDOFF_WORK)/logs/model_$*.log; exit 1; }
 
-raise_setup = $(PYTHON) scripts/handoff/raise_setup.py
+adjust_arcs = $(PYTHON) scripts/handoff/adjust_arcs.py
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/written_%.lib $(HANDOFF_WORK)/model_%.txt scripts/handoff/raise_setup.py \
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/written_%.lib $(HANDOFF_WORK)/model_%.txt scripts/handoff/adjust_arcs.py \
         scripts/handoff/liberty.py scripts/handoff/ports.py
 	@rm -f $@
-	$(raise_setup) --liberty $< --table $(HANDOFF_WORK)/model_$*.txt --out $@
+	$(adjust_arcs) --liberty $< --table $(HANDOFF_WORK)/model_$*.txt --out $@
 
 $(HANDOFF)/$(TOP)_func_%.sdc: $(HANDOFF)/$(TOP)_%.spef $(FUNC_SDC) flow/views_sdc.tcl
 	VIEW_CORNER=$* VIEW_SPEF=$< MODE_SDC=$(FUNC_SDC) VIEW_SDC=$@ \
@@ -510,7 +511,8 @@ check-handoff-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c
 	@$(check_liberty) $(foreach corner,$(HANDOFF_CORNERS),--case $(corner) $(HANDOFF)/$(TOP)_$(corner).lib \
 	    $(HANDOFF_WORK)/model_$(corner).txt $(HANDOFF_WORK)/model_$(corner)_nominal.txt)
 
-# Each case edits a copy of the SS model, as handed off for the check and as written for the raise of its setup arcs
+# Each case edits a copy of the SS model, as handed off for the check and as written for the step that moves its
+# setup and hold arcs
 check-handoff-liberty-selftest: $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF_WORK)/written_ss.lib $(HANDOFF_WORK)/model_ss.txt
 	@for case in tests/cases/handoff_liberty_*; do \
 	    folder=$(HANDOFF_WORK)/selftest/$$(basename $$case); \
@@ -524,13 +526,13 @@ check-handoff-liberty-selftest: $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF_WORK)/written
 	    $(call expect_lines,$$case,$$log); \
 	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
 	done
-	@for case in tests/cases/handoff_raise_*; do \
+	@for case in tests/cases/handoff_adjust_*; do \
 	    folder=$(HANDOFF_WORK)/selftest/$$(basename $$case); \
 	    rm -rf $$folder; mkdir -p $$folder; \
 	    awk -f $$case/edit.awk $(HANDOFF_WORK)/written_ss.lib > $$folder/written.lib; \
 	    if cmp -s $$folder/written.lib $(HANDOFF_WORK)/written_ss.lib; then echo "$$case: the edit changes nothing"; exit 1; fi; \
-	    log=$$folder/raise.log; \
-	    if $(raise_setup) --liberty $$folder/written.lib --table $(HANDOFF_WORK)/model_ss.txt \
+	    log=$$folder/adjust.log; \
+	    if $(adjust_arcs) --liberty $$folder/written.lib --table $(HANDOFF_WORK)/model_ss.txt \
 	        --out $$folder/model.lib > $$log 2>&1; then \
 	        echo "$$case: passed, but must fail"; exit 1; fi; \
 	    if [ -e $$folder/model.lib ]; then echo "$$case: failed, but wrote a model"; exit 1; fi; \

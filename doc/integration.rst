@@ -200,7 +200,7 @@ driving cell, and timed on the SPEF that goes with it. Its setup and hold arcs i
 10% on the SRAMs) but no clock uncertainty, so the chip applies its own uncertainty to ``mclk`` and ``hclk``. Its
 clock-to-output arcs are nominal delays, which the chip derates like those of any cell.
 
-Three cases need care:
+Four cases need care:
 
 - The host response outputs (``host_rsp_*``) come straight from the egress FIFO SRAMs, which the block derates by
   10%. With a 5% derate on the model they came out 10.9 ps early on late paths and 10.9 ps late on early paths, at
@@ -210,7 +210,7 @@ Three cases need care:
   block's constraint, and the chip must time both resets as asynchronous inputs.
 - The model writer leaves out the carry-to-sum arc of the full adders (``FAx1``), so an input whose worst path runs
   through one comes out with too small a setup. The flow raises each setup table that the block's own timing finds
-  short by more than 0.5 ps to the block's figure, by the same amount over the whole table, and leaves the hold and
+  short by more than 0.5 ps to the block's figure, by the same amount over the whole table, and leaves the
   clock-to-output arcs as written. In run R09 it raised four tables at each corner:
 
   .. list-table::
@@ -234,6 +234,15 @@ Three cases need care:
 
   The falling arcs were traced to the adders' carry-to-sum arc on run R07's layout. The rising arc of
   ``ch1_cmd_ready`` was not traced.
+- The model writer times the early delay through an ``AO32x1`` cell 5.5 ps (rising ``host_req_valid``) to 6.0 ps
+  (falling) shorter than the timer, before the derate, so an input whose worst hold path runs through one comes out
+  with too large a hold. The gap is the same at every clock and data slew of the table, at every load on the cell's
+  input and with or without parasitics, and the timer's own paths cut at the cell's input agree with the model
+  (run R23). The flow lowers each hold table that the block's own timing finds long by more than 0.5 ps to the
+  block's figure, by the same amount over the whole table, in the same step as the setup tables. In run R23 it
+  lowered the hold of ``host_req_valid`` by 5.06 ps (rising) and 5.07 ps (falling) at SS in 1.0, by 5.06 and
+  5.07 ps in 1.1, and by 5.20 and 0.92 ps at SS and 2.29 ps (rising) at FF in grade 8000. A setup gap of more than
+  20 ps or a hold gap of more than 10 ps stops the step, since it would be a fault of another kind.
 
 Constraints
 ~~~~~~~~~~~
