@@ -20,28 +20,43 @@ step() {
     fi
 }
 
-step function signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
+# Steps that share no output run side by side; each group is reported in its own order once all have ended.
+together() {
+    local names=()
+    local spec
+    for spec in "$@"; do
+        local name=${spec%%:*}
+        names+=("$name")
+        ( eval "${spec#*:}" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+    done
+    wait
+    local name
+    for name in "${names[@]}"; do
+        echo "== $name"
+        if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
+            passed=$((passed + 1))
+            echo "PASS $name"
+        else
+            failed=$((failed + 1))
+            echo "FAIL $name"
+            tail -40 "build/ci/$name.log"
+        fi
+    done
+}
+
 step stats-copy make stats-copy
-step function-stats signoff run signoff/huaraz_sch_stats.toml --only lock,design,bench,mutants,coverage \
-    --out build/ci/function_stats -j 8
-step bench-units make bench-units
-step bench-units-selftest make bench-units-selftest
-step place make place
-step check-place make check-place
-step check-place-selftest make check-place-selftest
-step equivalence make equivalence EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/equivalence
-step early signoff run signoff/huaraz_sch.toml --early build/layout/4_place.def --out build/ci/early -j 8
-step check-floorplan make check-floorplan
-step check-floorplan-selftest make check-floorplan-selftest
-step check-scan make check-scan
-step check-scan-selftest make check-scan-selftest
-step check-reset-x make check-reset-x
-step check-reset-x-selftest make check-reset-x-selftest
 step grade-copy make grade-copy
-step function-grade signoff run signoff/huaraz_sch_8000.toml --only lock,design --out build/ci/function_grade -j 8
+together \
+    "function:signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8" \
+    "function-stats:signoff run signoff/huaraz_sch_stats.toml --only lock,design,bench,mutants,coverage --out build/ci/function_stats -j 8" \
+    "function-grade:signoff run signoff/huaraz_sch_8000.toml --only lock,design --out build/ci/function_grade -j 4" \
+    "bench-units:make bench-units && make bench-units-selftest"
+step place make place
 step grade-place make grade-place
-step early-grade signoff run signoff/huaraz_sch_8000.toml --early build/g8000/layout/4_place.def \
-    --out build/ci/early_grade -j 8
+together \
+    "early:signoff run signoff/huaraz_sch.toml --early build/layout/4_place.def --out build/ci/early -j 8" \
+    "early-grade:signoff run signoff/huaraz_sch_8000.toml --early build/g8000/layout/4_place.def --out build/ci/early_grade -j 8" \
+    "checks:make check-place && make check-place-selftest && make equivalence EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/equivalence && make check-floorplan && make check-floorplan-selftest && make check-scan && make check-scan-selftest && make check-reset-x && make check-reset-x-selftest"
 grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/function_stats.log \
     build/ci/early.log build/ci/function_grade.log build/ci/early_grade.log 2>/dev/null
 
