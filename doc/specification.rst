@@ -1243,7 +1243,8 @@ The open points of this plan are:
 - The ingress FIFO's ``hclk`` write clocks come 29 to 35 ps after their registers, because the ``hclk`` tree has a
   single buffer below the port, and 441 hold buffers stand on that write data.
 - The hand-off Liberty models are raised at four setup arcs where the model writer leaves out the full adders'
-  carry-to-sum arc (integration notes, section Timing model).
+  carry-to-sum arc, and lowered at the SS hold arcs of ``host_req_valid``, where it times an ``AO32x1`` faster than
+  the timer (integration notes, section Timing model).
 - Three mutants of sign-off's mutation check survive every testbench. The score, 29 of 30 over all modules and 18
   of 20 in control logic, meets the specification's bars. None of the three can be seen by a testbench, for these
   reasons:
@@ -1266,6 +1267,9 @@ The open points of this plan are:
     grant and staging read), so the 64-slot buffer never fills.
 
   Probes on all twelve runs of the top-level testbench found no occurrence of the condition that each would need.
+  Grade 8000 runs the same RTL and testbench at 1,000 ps, where a fourth mutant (the grant tracking of one kernel
+  queue place) first survived; the ``rows`` run has a case for it since (design review, finding 39), and the same
+  three survive there.
 - The top-level testbench does not reach at the ports a latency across the 32-bit timestamp wrap, the latency sample
   held at 65,535, the exact edges at which a completion's sample reaches the average, the rate and the mask
   (``a + 4`` to ``a + 6``), or the fairness of the egress round robin. Each needs more cycles than a run has, or

@@ -48,19 +48,25 @@ huaraz_sch_8000,bench_filter_results_per_cycle,0.4545
 huaraz_sch_8000,bench_grant_rate,1
 huaraz_sch_8000,bench_grant_rate_ch0,1
 huaraz_sch_8000,bench_grant_rate_ch1,1
+huaraz_sch_8000,bench_hit_after_misses,6
 huaraz_sch_8000,bench_idle_end_ns,3562.4
 huaraz_sch_8000,bench_idle_start_ns,562.4
 huaraz_sch_8000,bench_kernel_grants_before_slow_read_completes,19
 huaraz_sch_8000,bench_kernel_grants_in_12_cycles_after_slow_read,9
 huaraz_sch_8000,bench_kernel_grants_rate16_per_2000,125
+huaraz_sch_8000,bench_kernel_rotation_rate,1.0025
 huaraz_sch_8000,bench_kernel_share_ch0,0.569
 huaraz_sch_8000,bench_kernel_share_ch1,0.5463
 huaraz_sch_8000,bench_load_end_ns,4003.8
 huaraz_sch_8000,bench_load_start_ns,1003.8
 huaraz_sch_8000,bench_middle_average,142
 huaraz_sch_8000,bench_middle_rate,88
+huaraz_sch_8000,bench_random_bank_rate,1
 huaraz_sch_8000,bench_recovered_average,0
 huaraz_sch_8000,bench_recovered_rate,256
+huaraz_sch_8000,bench_rotation_rate,1
+huaraz_sch_8000,bench_starvation_wait_commands_limit1,13
+huaraz_sch_8000,bench_starvation_wait_commands_limit8,20
 huaraz_sch_8000,bench_stats_ch0_grants,1032
 huaraz_sch_8000,bench_stats_ch0_hits,276
 huaraz_sch_8000,bench_stats_ch1_grants,986
