@@ -244,11 +244,41 @@ the table.
      - 0 edges
      - 0
      - as R08; as R15
+   * - R23 rotation stop rule and the SS model's hold arc
+     - 811e09e, 1e36fe9
+     - rows run in the simulator; hand-off models of 1.0, 1.1 and the grade
+     - as R08; as R15; 89,795
+     - as R08; as R15; +35.1
+     - 0
+     - as R08; as R15; +9.3
+     - not run
+     - not run
+     - as before
+   * - R24 grade 8000, run of record with the corrected rows run
+     - 58c0391
+     - GDS, full sign-off (PASS)
+     - 89,795
+     - +35.1
+     - 0
+     - +9.3
+     - 0 at the end
+     - 0
+     - 12,785
+   * - R25 release 2.0.1: 1.0, 1.1 and the grade, release runs
+     - 8625ee8
+     - GDS, full sign-off with the release bars (PASS, all three)
+     - 89,144; 90,214; 89,795
+     - +38.7; +38.1; +35.1
+     - 0
+     - +9.8; +9.7; +9.3
+     - 0 at the end
+     - 0
+     - as R08; as R15; 12,785
 
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
-those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R20 (``huaraz_sch_8000``, grade 8000 at
-1,000 ps); sign-off's record check compares each later full run with them. The grade's rows R17 to R20 are timed at
-1,000 ps.
+those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R24 (``huaraz_sch_8000``, grade 8000 at
+1,000 ps, which kept R20's 42 figures and added six of the ``rows`` run); sign-off's record check compares each
+later full run with them. The grade's rows from R17 on are timed at 1,000 ps.
 
 .. toctree::
    :maxdepth: 1
@@ -271,3 +301,6 @@ those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R20 (``hu
    r20_grade_8000_record
    r21_release_1_0_and_1_1
    r22_grade_8000_release
+   r23_rotation_stop_and_hold_arc
+   r24_grade_8000_record
+   r25_release_2_0_1

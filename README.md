@@ -18,9 +18,10 @@ tables in the middle and the FIFOs on the west edge. Its clock nets are drawn in
 ended in SIGNOFF PASS with the specification's limits checked against their locked copy: all 28 checks that apply
 passed in both modes at every corner, with extracted parasitics, and every one of the project's own checks passed
 too. The release run R09 repeated it with the release bars (below), and R10 signed off release 1.0.1 the same way.
-Release 1.1 (channel statistics, an ECO on this block) and release 2.0 (grade 8000, the 1.1 function laid out
-afresh with `mclk` at 1.0 GHz, not signed off) have their own sections below. Only SIGNOFF PASS counts as
-signed off. The RTL is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
+Release 1.1 (channel statistics, an ECO on this block), release 2.0 (grade 8000, the 1.1 function laid out
+afresh with `mclk` at 1.0 GHz, released not signed off) and release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
+signed off again at the same commit) have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
+is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
 ## Targets
 
@@ -52,8 +53,8 @@ marked "sign-off"; the project's own checks measure the rest.
 What stays open is listed in the specification's section Status: the block is above the planned 50,000 cells at
 the smallest accepted queue depth; three mutants cannot be seen by any testbench, for reasons given there; the
 unit testbenches in `tb/units` cover the rules that the ports cannot reach; the SRAM clock feeds leave little room
-on the mclk insertion delay and port spread; and the hand-off Liberty models carry four setup arcs raised to the
-block's own timing. The run records are in [runs/](runs/index.rst).
+on the mclk insertion delay and port spread; and the hand-off Liberty models carry four setup arcs raised and, since
+release 2.0.1, the two SS hold arcs of `host_req_valid` lowered to the block's own timing. The run records are in [runs/](runs/index.rst).
 
 ## Release 1.0
 
@@ -192,10 +193,61 @@ layout of the grade is [doc/layout_8000.png](doc/layout_8000.png) and its clock 
 [doc/clock_tree_8000.png](doc/clock_tree_8000.png) (`make grade-pictures`). No RTL patch of the grade's own was
 needed: with SLVT priced lower in synthesis, the repair after the clock tree closed every class.
 
-What stays open for the grade, beside what 1.0 and 1.1 left open: the `rows` run of the locked testbench and the
-checks that need it (above); the one pessimistic hold arc of the SS model; `scan_en`, which needed no hold cell at
-its root, so the repair at the root stands untried on a real shortfall; and spare groups pushed off macros, of which
-the nearest two stand 3.0 um apart.
+What release 2.0 left open for the grade, beside what 1.0 and 1.1 left open: the `rows` run of the locked testbench
+and the checks that need it (above); the one pessimistic hold arc of the SS model; `scan_en`, which needed no hold
+cell at its root, so the repair at the root stands untried on a real shortfall; and spare groups pushed off macros,
+of which the nearest two stand 3.0 um apart. Release 2.0.1 closes the first two.
+
+## Release 2.0.1 (grade 8000 signed off)
+
+Release 2.0.1 is grade 8000 with the two open items of 2.0 closed, from the same routed layout as 2.0 (R20's
+`final.def` and `final.v`, to the bit). Nothing in the RTL, the constraints or the layout changed.
+
+- The testbench's four-bank rotation (run `rows`) stops the host traffic only once all 400 requests are sent,
+  whatever the ratio of the two clocks (commit 811e09e). Every check of the run keeps its numbers, and at 1,111 ps
+  its log and full trace are unchanged on the RTL of 1.0 and 1.1 (design review, finding 38; run R23).
+- The model writer times the early delay through one `AO32x1` cell 5.5 ps shorter than the timer, so the SS hold
+  of `host_req_valid` came out 5.2 ps long. The step that writes the hand-off models lowers such hold tables to the
+  block's own figure, for every release, as it already raised the setup tables that the writer leaves short
+  (finding 37; run R23; integration notes, section Timing model).
+- At 1,000 ps a fourth mutant, the grant tracking of one kernel queue place, survived every run; the `rows` run has
+  a case for it at its end (finding 39).
+
+**Status: signed off, release 2.0.1.** Release 2.0.1 is commit 8625ee8, whose `signoff/pending` is empty. Its run
+of record R24, a clean clone of commit 58c0391 beside the project (`make signoff-grade
+SIGNOFF_GRADE_ARGS=--record`), ended in SIGNOFF PASS with all 29 checks that apply passed, `frozen` among them, and
+every own check passing. The release runs R25, one clean clone of 8625ee8 for each block, ran the release bars of
+all three (`make signoff-released SIGNOFF_ARGS=--release`, `make signoff-stats SIGNOFF_STATS_ARGS=--release` and
+`make signoff-grade SIGNOFF_GRADE_ARGS=--release`, the three steps of `make signoff`), 1.0 and 1.1 side by side and
+the grade after them, and ended in SIGNOFF PASS for each, with every own check passing and each block rebuilt to
+its released DEF and netlists. The commits after 8625ee8 change documents and run records only.
+
+| Target | Specification | 1.1 (R15) | Grade 8000 (R24) |
+|---|---|---|---|
+| mclk period | 1,111 ps (1.1); 1,000 ps (grade) | 1,111 ps | 1,000 ps |
+| Cells: synthesized; routed function cells; spares | 100,000 at most synthesized; about 400 spares | 77,479; 90,214; none | 77,851; 89,395; 400 in 40 groups |
+| Setup, both modes, SS | met | +38.1 ps | +35.1 ps |
+| Hold, both modes, FF | met, +5 ps handed off | +9.7 ps | +9.3 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 342.0 ps, 44.0 ps | 341.3 ps, 36.7 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 23.5 ps | 22.2 ps (sign-off 22.5 ps) |
+| Idle power / full load (TT) | at most 15% | 10.03% | 10.40% |
+| Static IR drop per rail | at most 2% | VDD 1.54%, VSS 1.61% | VDD 1.69%, VSS 1.80% |
+| SLVT share of the function's cells | at most 35% | 4.2% | 5.8% |
+| Scan chain length | at most 400 | 381 | 315 |
+| Throughput (grants per channel per mclk cycle) | at least 1.0 | 1.0 | 1.0 |
+| Hand-off SDC and Liberty against the block | 1 ps; 2 ps or 1% | met | met at SS and FF (hold of `host_req_valid` lowered) |
+| Bench runs passing (RTL; both netlists) | all | 12 of 12 | 12 of 12 at 1,000 ps; 24 of 24 |
+| Mutants caught | 85% all, 70% control | 96.7%, 90% | 96.7% (29 of 30), 90% (18 of 20) at 1,000 ps |
+| Lines and branches covered | 90% | 99.5%, 98.7% | 99.5%, 98.7% at 1,000 ps |
+
+The grade's figures are those of R24 and of its own checks ([runs/r24_grade_8000_record.rst](runs/r24_grade_8000_record.rst));
+the investigations behind the two fixes are in [runs/r23_rotation_stop_and_hold_arc.rst](runs/r23_rotation_stop_and_hold_arc.rst)
+and the release runs in [runs/r25_release_2_0_1.rst](runs/r25_release_2_0_1.rst).
+
+What stays open for the grade, beside what 1.0 and 1.1 left open: the inner cause of the model writer's short delay
+through the `AO32x1` was not found (its effect is corrected, and the gap is the same at every point of the table);
+`scan_en`, which needed no hold cell at its root, so the repair at the root stands untried on a real shortfall;
+and spare groups pushed off macros, of which the nearest two stand 3.0 um apart.
 
 ## Using it
 
