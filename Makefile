@@ -21,6 +21,7 @@ export NETLIST FUNC_SDC SHIFT_SDC ECO_CHANGES
 
 include eco/stats.mk
 include grade/grade.mk
+include eco/a1/a1.mk
 
 .DEFAULT_GOAL := all
 
@@ -47,6 +48,8 @@ $(LAYOUT)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Stages
+# Revision A1 has no stages of its own but its ECO (eco/a1/a1.mk), which starts from the finished grade.
+ifneq ($(LAYOUT),$(A1_LAYOUT))
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.inputs
 	$(call run_layout,flow/floorplan.tcl,$(LAYOUT)/logs/1_floorplan.log)
 
@@ -92,6 +95,7 @@ $(LAYOUT)/7_eco.odb: $(LAYOUT)/7_eco.inputs
 $(LAYOUT)/final.def: $(LAYOUT)/8_finish.inputs
 	$(call run_layout,flow/finish.tcl,$(LAYOUT)/logs/8_finish.log)
 	@cat $(LAYOUT)/8_finish_summary.txt
+endif
 
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --views $(LAYOUT)/final_views.txt --out $@
@@ -316,8 +320,9 @@ scan_shift = mkdir -p $(3) && $(call rvt_netlist,$(1),$(3)/netlist.v) \
     && { $(call sim_run,$(3)/files.f,scan_shift_tb,$(3)/shift.log,+patterns=$(3)/patterns.txt); \
         $(PYTHON) scripts/scan_shift/scan_shift.py judge --netlist $(3)/netlist.v --chains $(2) --out $(3); }
 
+SCAN_NETLIST ?= $(LAYOUT)/4_place.v
 check-scan: $(LAYOUT)/4_place.odb
-	@$(call scan_shift,$(LAYOUT)/4_place.v,$(LAYOUT)/scan_chains.txt,$(SCAN_DIR))
+	@$(call scan_shift,$(SCAN_NETLIST),$(LAYOUT)/scan_chains.txt,$(SCAN_DIR))
 
 # Each case edits a copy of the chain report or of the placed netlist
 check-scan-selftest: $(LAYOUT)/4_place.odb

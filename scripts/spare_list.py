@@ -58,6 +58,20 @@ def main():
                 raise CheckError('%s is in the DEF but not in the netlist' % name)
             if 'CLK' in instances[name][1]:
                 groups[SPARE.match(name).group(1)] = region_of(name, instances, drivers)
+        # A spare is in use once a metal change has taken an input off its group's tie or given its output a load.
+        ties = {SPARE.match(name).group(1): instances[name][1].get('L') for name in places
+                if SPARE.match(name).group(2) == 'tie'}
+        used = set()
+        for name in places:
+            group, index = SPARE.match(name).groups()
+            if index == 'tie':
+                continue
+            for pin, net in instances[name][1].items():
+                if pin in ('Y', 'QN'):
+                    if net:
+                        used.add(name)
+                elif pin != 'CLK' and net != ties.get(group):
+                    used.add(name)
         rows = []
         def order(name):
             group, index = SPARE.match(name).groups()
@@ -68,14 +82,17 @@ def main():
             group = SPARE.match(name).group(1)
             if group not in groups:
                 raise CheckError('spare group %s has no flop' % group)
-            rows.append('%-16s %-24s %9.3f %9.3f  %s' % (name, master, x, y, groups[group]))
+            row = '%-16s %-24s %9.3f %9.3f  %s' % (name, master, x, y, groups[group])
+            rows.append(row + ('  used, group %s' % group if name in used else ''))
     except CheckError as error:
         print('FAIL spare list: %s' % error)
         return 1
     with open(args.out, 'w') as handle:
-        handle.write('# Spare cells: instance, master, lower left corner in um, region of the group\'s clock\n')
+        handle.write('# Spare cells: instance, master, lower left corner in um, region of the group\'s clock%s\n'
+                     % (', and the group of each spare that a metal change uses' if used else ''))
         handle.write('\n'.join(rows) + '\n')
-    print('spare list: %d cells in %d groups, written to %s' % (len(rows), len(groups), args.out))
+    print('spare list: %d cells in %d groups, %d of them used, written to %s' % (len(rows), len(groups), len(used),
+                                                                              args.out))
     return 0
 
 
