@@ -441,3 +441,45 @@ plan before the layout started.
        miss. It fails a copy of the RTL with the mutant at 1,000 and 1,111 ps and passes 1.0, 1.1 and the grade. No
        earlier case changed.
      - sign-off's ``mutants`` of the grade (R24, R25); the simulator's runs of the copy with the mutant (R24)
+
+Revision A1 (metal-only change on grade 8000)
+---------------------------------------------
+
+The plan of revision A1 was worked through against the requirements, the grade's plan and the released RTL and flow
+scripts. The reset-value OR, the scan inputs, the spare count, hold on the new paths and the clock tree held. Three
+faults came back, and the plan was fixed for each before the ECO stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - ``base_layers`` compares fill too, and the grade's ``[frozen]`` start is the routed database before fill. A1
+       would go through the finish stage again, which places fill afresh, so the check would see thousands of cells
+       that the start lacks. Skipping fill instead would leave A1's base masks unlike A0's GDS.
+     - serious
+     - The start is A0's final database, after fill. The ECO stage runs on it, keeps its fill and writes the final
+       views itself, with no finish stage after it.
+     - sign-off's ``frozen`` check on A1 with ``base_layers`` kept, and the goals of 0 cells added, removed, moved
+       and resized (runs R26 to R28)
+   * - 41
+     - ``ID`` bit 1 is 0 in A0, so synthesis dropped every index-0 term from bit 1's cone. An OR at the response
+       register's D pin changes a response that ``host_rsp_ready`` holds while an ``ID`` read waits at the ingress
+       head (0x0810 leaves as 0x0812), and answers a write to index 0 with data 2.
+     - moderate
+     - The select comes from bit 0's cone, where the edit of bit 0 frees it, and goes into a read term of bit 1
+       ahead of the statistics mux, the write mask and the hold (specification, section Grade 8000 revision A1).
+     - the cases of a held response with an ``ID`` read behind it and of a write to index 0, in the A1 testbench on
+       A1's RTL and netlists (sign-off's ``bench`` and ``gatesim``); sign-off's ``equiv`` and ``rtl`` on the routed A1
+       netlist; the flow's equivalence step (runs R26 to R28)
+   * - 42
+     - A0's spare step flags all 400 spares do-not-touch, and the database keeps the flag, so the first reconnection
+       of a spare input is refused.
+     - moderate
+     - The ECO stage clears the flag on the spares that it uses, makes its edits and sets it again.
+     - the ECO stage's log and change list, and sign-off's ``frozen`` check on A1 (runs R26 to R28)

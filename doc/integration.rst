@@ -301,7 +301,8 @@ slot of 1.1. The port budgets above stay the same in ps. The south ports take 40
 400 ps for ``mrst_n`` in the functional mode. ``mrst_n`` must still be held low for 32 ``mclk`` cycles, which is
 32 ns at the grade's clock.
 
-Each release has its own set of hand-off views, with the same file names. ``make handoff`` writes all three.
+Each release has its own set of hand-off views, with the same file names. ``make handoff`` writes those of 1.0,
+1.1 and the grade, and ``make a1-handoff`` those of revision A1.
 
 .. list-table::
    :header-rows: 1
@@ -315,9 +316,12 @@ Each release has its own set of hand-off views, with the same file names. ``make
    * - 1.1
      - ``make stats-handoff``
      - ``build/stats/handoff/``
-   * - 2.0 (grade 8000)
+   * - 2.0 and 2.0.1 (grade 8000, revision A0)
      - ``make grade-handoff``
      - ``build/g8000/handoff/``
+   * - 2.1 (grade 8000, revision A1)
+     - ``make a1-handoff``
+     - ``build/a1/handoff/``
 
 The grade's set holds the GDS, the LEF, the netlist, the scan chain file, the Liberty models and SPEF at SS and FF,
 and the SDC of each mode and corner, as listed in section Hand-off views. It adds the spare list,
@@ -336,3 +340,27 @@ kit lacks), a buffer, a flop and a tie-low cell. Every spare input is tied low a
 clocked from a leaf of the gated tree of its region, and its data inputs are tied low. The spare list gives each
 spare's instance, master, place and region, so that a change can pick the group nearest the logic it touches. No
 spare is on a scan chain.
+
+Revision A1 (release 2.1)
+-------------------------
+
+Revision A1 is a metal-only change of grade 8000 that an integrator of A0 can take as a new set of masks. It
+changes two register values and nothing else (interface specification, section Configuration registers):
+
+- ``THROTTLE.latency_target`` resets to 222 instead of 200 ``mclk`` cycles. Firmware that writes ``THROTTLE``
+  before it relies on the throttle sees no difference. Firmware that leaves the reset value gets about 222 ns at
+  1.0 GHz, as in releases 1.0 and 1.1 at 900 MHz, where A0 gave 200 ns and throttled kernel work earlier.
+- ``ID`` reads 64'h4855_4152_415A_0002, so firmware can tell A1 (revision field 2) from A0 (1).
+
+Every cell keeps its master and place, so the LEF's outline, pins, obstructions and power pins, the port order and
+the scan chains are those of A0, and the block drops into A0's slot with no change at the top. The masks that
+change are M2, M3, M4 and the vias V1, V2 and V3. M1 and M5 to M9 with their vias are A0's. The LEF and the scan
+chain file are A0's byte for byte. The timing model, the SPEF and the netlist are written afresh. Every table of the
+timing model lies within 0.92 ps of A0's at SS and 0.42 ps at FF (the hand-off of run R26), because a few new wires
+pass near port paths, so a top level timed with A0's model keeps its margins. A flow that checks the top level
+against A0's netlist must take A1's, which holds the seven spares in use and the rewired nets.
+
+A1's hand-off set holds the same files as A0's, and adds ``huaraz_sch_a1_changes.txt``, the change list of the
+ECO (spares used, connections made and broken, nets rerouted and the layers whose shapes changed). Its spare list
+marks each spare that A1 uses with its group. Of the 400 spares, 393 stay free for a later change, and groups 25,
+26 and 27 on the row above the configuration logic have fewer left.

@@ -1416,3 +1416,141 @@ registers of the channel queues nearer the mean arrival). The design is the 1.0
 RTL with the 1.1 patch applied to a copy. The constraints are the same two files as 1.0's. They take the grade's
 period (``MCLK_PERIOD``) and the timing of ``scan_en`` (``SCAN_EN_TIMED``) from the environment, so 1.0 and 1.1
 build bit for bit as before, and their routed DEF and netlists keep their checksums.
+
+Grade 8000 revision A1
+----------------------
+
+Revision A1 is the first metal-only change of grade 8000, released as 2.1. Two register values change. The reset
+value of ``THROTTLE.latency_target`` goes from 200 to 222 ``mclk`` cycles, and ``ID`` reads 64'h4855_4152_415A_0002
+instead of ...0001. The target counts ``mclk`` cycles, and 200 cycles were the 222 ns of release 1.0 at 900 MHz. At
+the grade's 1.0 GHz they are 200 ns, so A0 throttles kernel work earlier than 1.0 and 1.1 until firmware writes
+``THROTTLE``, and the expander's boot firmware leaves the register at its reset value until the hosts have
+enumerated. With 222 cycles the grade keeps the 1.0 target in ns. The new revision field lets firmware tell A1 from
+A0. Nothing else changes at the ports or in the registers (interface specification, section Configuration
+registers).
+
+Every cell of the released layout (revision A0) keeps its master, place and orientation, fill included, so only
+metal and via masks change. A1 is built on top of A0, which stays as released: ``make a1`` first rebuilds the grade
+to its released checksums and then runs the ECO stage on its final database.
+
+The change list
+~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/a1/rtl.patch``, applied to a copy after the 1.1 patch. The patched copy is synthesized once
+more with the grade's script, only as the reference for equivalence. ``flow/a1_changes.py`` simulates A0's routed
+netlist and that synthesis side by side on random register states and port values, finds every register whose next
+state differs, and works out an edit of the routed netlist for each. Five registers differ, and each gets one edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - A0 to A1
+     - Edit
+   * - ``latency_target[1]``, ``[2]``, ``[4]``
+     - reset value 0 to 1
+     - The functional D input of each scan flop takes the OR of its present net and a true copy of the ``mclk``
+       reset register (``u_clocking.m_rst``). The scan input is not touched.
+   * - ``response_data[0]``
+     - ``ID`` bit 0, 1 to 0
+     - The term ``_021044_`` of the index-0 select leaves the ``OR5`` of the bit's read logic (input D of
+       ``_106504_``), which is tied low.
+   * - ``response_data[1]``
+     - ``ID`` bit 1, 0 to 1
+     - The same term, ANDed with a copy of the read qualifier, is ORed into one of bit 1's read terms (input A of
+       the ``AND5`` ``_110066_``, where the term is inverted, so as an AND with the NAND of the two).
+
+Bit 1 of ``ID`` is 0 in A0, so synthesis kept no index-0 select in its cone. The select is taken from bit 0's cone,
+where it was, and the edit lies ahead of the statistics mux, the write mask and the hold of the response register.
+At the register's D pin the OR would change a response that ``host_rsp_ready`` holds while an ``ID`` read waits
+behind it, and would answer a write to index 0 with data 2. The script tries a tie of each input pin in the
+register's own cone first, then an OR or AND with one or two terms of another changed register's cone, and keeps
+the edit furthest from the register whose terms lie ahead of every tie. It checks the edits on 96 pattern sets that
+the search did not see (132 patterns there change bits 0 and 1), and every register of both netlists on one more.
+These patterns only select the edits; the proof is the equivalence of the routed A1 netlist with the patched RTL.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``flow/a1_eco.tcl`` reads A0's final database, after fill, and makes the edits with spare cells. For each edit it
+takes the nearest group that has the cells free, measured from the pin that the edit changes, and within a signal's
+copies the net with a pin nearest the spare, preferring nets whose wiring stays at or below M4. A used spare input
+leaves its group's tie net, and every input that the function does not need stays tied, so the two B inputs of the
+``AO22x1`` that serves as an AND remain low. A constant 1 is a spare inverter whose input stays on the tie. The
+spares carry A0's do-not-touch flag: the stage clears it on the cells that it uses, makes the edits and sets it
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Spares (group)
+   * - ``latency_target[1]``, ``[2]``
+     - ``spare_26_5``, ``spare_26_6`` (``AO22x1``), constant 1 from ``spare_26_0`` (26)
+   * - ``latency_target[4]``
+     - ``spare_25_5`` (``AO22x1``), constant 1 from ``spare_25_0`` (25)
+   * - ``response_data[0]``
+     - none; the pin goes onto the tie net of group 26
+   * - ``response_data[1]``
+     - ``spare_27_3`` (``NAND2x1``), ``spare_27_5`` (``AO22x1``) (27)
+
+Group 26 lies 10 to 17 um from the ``latency_target`` flops and holds two ``AO22x1``, so bit 4 goes to group 25,
+22 um away, and the read edit to group 27, 25 um away. The edits touch 17 nets: the five new ones, the two constants,
+the three tie nets, the nets whose loads move and the three signals that gain a load. Only these lose their wires.
+Every other routed net, the clock trunk and trees included, is held as special wiring of the same shapes through the
+detailed route and attached again unchanged afterwards, because the router otherwise moves neighbours aside. The
+router works between M2 and M4. The held nets with a non-default rule (the clock trunk and the trees' upper levels)
+keep their shapes, but the new wires see only the technology's spacing to them, which is all that DRC checks.
+
+The changed masks are M2, M3, M4 and the vias V1, V2 and V3. M1's shapes are those of A0, but the new V1 vias land
+on M1 pins, so sign-off's ``frozen`` check counts them as changes on M1, and its configuration keeps M5 to M9 with
+their vias. The stage writes the change list of the hand-off (``huaraz_sch_a1_changes.txt``: spares used, every
+connection made and broken, the nets rerouted and the layers whose shapes changed), and the hand-off's spare list
+marks the seven spares in use and their groups.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reports the worst slack at each changed register before and after the change, with extracted
+parasitics in one session with all four scenes. The functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - A0 setup, SS
+     - A1 setup, SS
+     - A0 hold, FF
+     - A1 hold, FF
+   * - ``latency_target[1]``
+     - 248.9
+     - 123.2
+     - 50.9
+     - 100.8
+   * - ``latency_target[2]``
+     - 251.7
+     - 142.0
+     - 65.6
+     - 110.0
+   * - ``latency_target[4]``
+     - 255.4
+     - 105.5
+     - 59.3
+     - 116.6
+   * - ``response_data[0]``
+     - 75.4
+     - 75.3
+     - 116.7
+     - 116.7
+   * - ``response_data[1]``
+     - 201.1
+     - 155.3
+     - 42.8
+     - 42.8
+
+The ``AO22x1`` ahead of each ``latency_target`` flop lengthens both its old path and the new one from the reset,
+which takes setup slack and gives hold slack. Every new path keeps more than 100 ps of setup at SS and 40 ps of hold at FF,
+well above A0's worst margins of +35.1 ps and +9.3 ps, so no spare was spent on hold and no nearer group was needed.
+The block's worst slack is A0's in every scene, since the change reaches none of the worst paths. The shift mode
+has the same hold figures and 9,000 ps more setup. The file ``a1_paths.txt`` of the layout folder holds all four
+scenes.

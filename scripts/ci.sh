@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function, then the flow through global placement with its checks, for 1.0 and grade 8000
+# Landing checks: function, then the flow through global placement with its checks, for 1.0 and grade 8000,
+# and revision A1's bench
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -46,11 +47,13 @@ together() {
 
 step stats-copy make stats-copy
 step grade-copy make grade-copy
+step a1-copy make a1-copy
 together \
     "function:signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8" \
     "function-stats:signoff run signoff/huaraz_sch_stats.toml --only lock,design,bench,mutants,coverage --out build/ci/function_stats -j 8" \
     "function-grade:signoff run signoff/huaraz_sch_8000.toml --only lock,design --out build/ci/function_grade -j 4" \
-    "bench-units:make bench-units && make bench-units-selftest"
+    "bench-units:make bench-units && make bench-units-selftest" \
+    "bench-a1:make a1-bench"
 step place make place
 step grade-place make grade-place
 together \

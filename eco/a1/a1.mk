@@ -93,8 +93,10 @@ a1-checks: $(A1_DESIGN)
 	    POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) $(GRADE_CHECKS)
 
 # Equivalence of the routed A1 netlist with the patched RTL
+# The netlist is A0's synthesis with spares rewired, so the checker takes its hints from the grade's synthesis; with
+# those of the A1 synthesis it found no pairing of the registers and gave no answer.
 a1-equivalence: $(A1_DESIGN)
-	@$(A1_MAKE) equivalence EQ_NETLIST=$(A1_LAYOUT)/final.v
+	@$(A1_MAKE) equivalence EQ_NETLIST=$(A1_LAYOUT)/final.v SYNTH_DIR=$(GRADE_SYNTH)
 
 # SIGNOFF_A1_ARGS=--record renews A1's rows of runs/signoff.csv.
 SIGNOFF_A1_ARGS ?=
