@@ -48,7 +48,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 # stitched chains drive them. Two clocks need control_rule off, so glitches and crossings are left to other checks.
 # Where the reference holds x (a read past the end of an array, say), golden_x turns to dont_care, so that any
 # value of the netlist passes there; the findings file names each such place.
+# EQ_GOLDEN names a netlist to compare with instead of the RTL, for a netlist that a metal change made from another.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_GOLDEN  ?=
 EQ_DIR     ?= build/equivalence
 EQ_GOLDEN_X ?= auto
 EQ_WALL_S  ?= 3600
@@ -57,8 +59,12 @@ EQ_HERE    := $(patsubst build/%,%,$(EQ_DIR))
 
 equivalence: $(EQ_DIR)/pass
 
+# $(call scan_out_off,NETLIST,COPY): a copy of the netlist with the scan outputs turned into wires
+scan_out_off = perl -0pe 's/(module\s+$(TOP)\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se;' \
+    -e 's/^(\s*)output(\s[^;]*?\bscan_out\s*;)/$$1wire$$2/m' $(1) > $(2)
+
 $(EQ_DIR)/inputs.md5: $(EQ_NETLIST) FORCE
-	$(call update_stamp,$@,$(EQ_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_DIR)/liberty.txt tools/tools.mk,$(shell $(EQ) --version) $(EQ_GOLDEN_X) $(EQ_WALL_S))
+	$(call update_stamp,$@,$(EQ_NETLIST) $(EQ_GOLDEN) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_DIR)/liberty.txt tools/tools.mk,$(shell $(EQ) --version) $(EQ_GOLDEN_X) $(EQ_WALL_S))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.md5
 	@rm -f $@
@@ -66,8 +72,8 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.md5
 	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --remove-port scan_out \
 	    -o $(EQ_DIR)/reference.v --findings $(EQ_DIR)/reference.findings $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	@perl -0pe 's/(module\s+$(TOP)\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se;' \
-	    -e 's/^(\s*)output(\s[^;]*?\bscan_out\s*;)/$$1wire$$2/m' $(EQ_NETLIST) > $(EQ_DIR)/netlist.v
+	@$(call scan_out_off,$(EQ_NETLIST),$(EQ_DIR)/netlist.v)
+	@$(if $(EQ_GOLDEN),$(call scan_out_off,$(EQ_GOLDEN),$(EQ_DIR)/golden.v) && echo 'golden: $(EQ_GOLDEN)',:)
 	@golden_x=$(EQ_GOLDEN_X); \
 	if [ $$golden_x = auto ]; then \
 	    golden_x=free; \
@@ -75,7 +81,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.md5
 	fi; \
 	echo "golden_x: $$golden_x"; \
 	{ echo "input_paths:"; \
-	  echo "  - ['$(EQ_HERE)/reference.v', '$(EQ_HERE)/reference.v.boxes']"; \
+	  echo "  - ['$(EQ_HERE)/$(if $(EQ_GOLDEN),golden.v,reference.v)', '$(EQ_HERE)/reference.v.boxes']"; \
 	  echo "  - ['$(EQ_HERE)/netlist.v', '$(EQ_HERE)/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
