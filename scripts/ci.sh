@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function, then the flow through global placement with its checks, for 1.0 and grade 8000,
-# and revision A1's bench
+# Landing checks: function, then the flow through global placement with its checks, for 1.0 and grade 8000, and
+# revision A1's bench, ECO stage and equivalence
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -59,6 +59,7 @@ step grade-place make grade-place
 together \
     "early:signoff run signoff/huaraz_sch.toml --early build/layout/4_place.def --out build/ci/early -j 8" \
     "early-grade:signoff run signoff/huaraz_sch_8000.toml --early build/g8000/layout/4_place.def --out build/ci/early_grade -j 8" \
+    "a1-equivalence:make a1-eco && make a1-equivalence" \
     "checks:make check-place && make check-place-selftest && make equivalence EQ_NETLIST=build/layout/4_place.v EQ_DIR=build/ci/equivalence && make check-floorplan && make check-floorplan-selftest && make check-scan && make check-scan-selftest && make check-reset-x && make check-reset-x-selftest"
 grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/function_stats.log \
     build/ci/early.log build/ci/function_grade.log build/ci/early_grade.log 2>/dev/null

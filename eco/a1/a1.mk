@@ -92,11 +92,12 @@ a1-checks: $(A1_DESIGN)
 	@$(A1_MAKE) -k CLOCK_STAGE=final POWER_STAGE=final TARGETS_STAGE=final \
 	    POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) $(GRADE_CHECKS)
 
-# Equivalence of the routed A1 netlist with the patched RTL
-# The netlist is A0's synthesis with spares rewired, so the checker takes its hints from the grade's synthesis; with
-# those of the A1 synthesis it found no pairing of the registers and gave no answer.
+# Equivalence of the routed A1 netlist with the patched RTL, in two proofs: the reference synthesis against the
+# RTL, then the routed netlist against that synthesis. The routed netlist is A0's synthesis with spares rewired, and
+# straight against the RTL the checker found no pairing of its registers and gave no answer.
 a1-equivalence: $(A1_DESIGN)
-	@$(A1_MAKE) equivalence EQ_NETLIST=$(A1_LAYOUT)/final.v SYNTH_DIR=$(GRADE_SYNTH)
+	@$(A1_MAKE) equivalence EQ_DIR=$(A1)/equivalence_synthesis
+	@$(A1_MAKE) equivalence EQ_NETLIST=$(A1_LAYOUT)/final.v EQ_GOLDEN=$(A1_NETLIST)
 
 # SIGNOFF_A1_ARGS=--record renews A1's rows of runs/signoff.csv.
 SIGNOFF_A1_ARGS ?=
