@@ -11,9 +11,10 @@ step() {
     local name=$1
     shift
     echo "== $name: $*"
+    local start=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
         passed=$((passed + 1))
-        echo "PASS $name"
+        echo "PASS $name ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         echo "FAIL $name"
@@ -28,7 +29,8 @@ together() {
     for spec in "$@"; do
         local name=${spec%%:*}
         names+=("$name")
-        ( eval "${spec#*:}" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+        ( start=$SECONDS; eval "${spec#*:}" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status"
+          echo $((SECONDS - start)) > "build/ci/$name.seconds" ) &
     done
     wait
     local name
@@ -36,7 +38,7 @@ together() {
         echo "== $name"
         if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
             passed=$((passed + 1))
-            echo "PASS $name"
+            echo "PASS $name ($(cat "build/ci/$name.seconds") s)"
         else
             failed=$((failed + 1))
             echo "FAIL $name"
@@ -64,5 +66,5 @@ together \
 grep -hE '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures' build/ci/function.log build/ci/function_stats.log \
     build/ci/early.log build/ci/function_grade.log build/ci/early_grade.log 2>/dev/null
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $SECONDS s"
 [ "$failed" -eq 0 ]

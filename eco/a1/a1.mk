@@ -26,7 +26,7 @@ a1: $(A1_DESIGN)
 	@$(A1_MAKE) $(A1_LAYOUT)/final.gds
 a1-copy: $(A1_DESIGN)
 a1-eco: $(A1_DESIGN)
-	@$(MAKE) grade
+	@$(GRADE_MAKE) $(GRADE_LAYOUT)/final.def
 	@$(A1_MAKE) $(A1_LAYOUT)/final.def
 
 # Patched copies
