@@ -70,10 +70,13 @@ $(A1_LAYOUT)/final.def: $(A1_LAYOUT)/a1_eco.inputs
 $(A1_LAYOUT)/final.odb $(A1_LAYOUT)/final.v $(A1_LAYOUT)/a1_change_list.txt: $(A1_LAYOUT)/final.def
 	@test -s $@ || { echo "$@ is missing after the ECO stage"; exit 1; }
 
-$(addprefix $(A1_LAYOUT)/,1_floorplan.def 4_place.odb 4_place.def 4_place.v scan_chains.txt): $(A1_LAYOUT)/%: \
-    $(GRADE_LAYOUT)/%
+A1_KEPT := $(addprefix $(A1_LAYOUT)/,1_floorplan.def 4_place.odb 4_place.def 4_place.v scan_chains.txt)
+$(A1_KEPT): $(A1_LAYOUT)/%: $(GRADE_LAYOUT)/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Some checks read these files without naming them, so they come with the final views.
+$(A1_LAYOUT)/final.def: | $(A1_KEPT)
 
 # The ECO's change list, beside the spare list of the grade's rule
 $(HANDOFF)/$(TOP)_a1_changes.txt: $(A1_LAYOUT)/a1_change_list.txt
