@@ -278,7 +278,8 @@ the table.
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
 those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R24 (``huaraz_sch_8000``, grade 8000 at
 1,000 ps, which kept R20's 42 figures and added six of the ``rows`` run); sign-off's record check compares each
-later full run with them. The grade's rows from R17 on are timed at 1,000 ps.
+later full run with them. The grade's rows from R17 on are timed at 1,000 ps. The rows of ``huaraz_sch_8000_a1``
+(revision A1 of the grade) are R27's: the grade's 48 figures and five of the ``latency_window`` case.
 
 .. toctree::
    :maxdepth: 1
@@ -304,3 +305,5 @@ later full run with them. The grade's rows from R17 on are timed at 1,000 ps.
    r23_rotation_stop_and_hold_arc
    r24_grade_8000_record
    r25_release_2_0_1
+   r26_a1_first_runs
+   r27_a1_record
