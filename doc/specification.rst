@@ -1512,7 +1512,8 @@ Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage reports the worst slack at each changed register before and after the change, with extracted
-parasitics in one session with all four scenes. The functional mode, in ps:
+parasitics in one session with all four scenes (``a1_paths.txt``; the figures are those of runs R26 and R27, whose
+layouts are the same to the bit). The functional mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1549,8 +1550,9 @@ parasitics in one session with all four scenes. The functional mode, in ps:
      - 42.8
 
 The ``AO22x1`` ahead of each ``latency_target`` flop lengthens both its old path and the new one from the reset,
-which takes setup slack and gives hold slack. Every new path keeps more than 100 ps of setup at SS and 40 ps of hold at FF,
-well above A0's worst margins of +35.1 ps and +9.3 ps, so no spare was spent on hold and no nearer group was needed.
-The block's worst slack is A0's in every scene, since the change reaches none of the worst paths. The shift mode
-has the same hold figures and 9,000 ps more setup. The file ``a1_paths.txt`` of the layout folder holds all four
-scenes.
+which takes setup slack and gives hold slack. Every new path keeps more than 100 ps of setup at SS and 40 ps of hold
+at FF, well above A0's worst margins of +35.1 ps and +9.3 ps, so no spare was spent on hold and no nearer group was
+needed. The change reaches none of the block's worst paths, and in the ECO session the worst slack of every scene is
+A0's. Sign-off gives +35.5 ps of setup at SS and +9.3 ps of hold at FF for A1 (R27), against +35.1 ps and +9.3 ps for
+A0 (R24). The shift mode has the same hold figures and 9,000 ps more setup. The file ``a1_paths.txt`` of the layout
+folder holds all four scenes.

@@ -68,4 +68,12 @@ target check and the floorplan check failed for want of a file:
 Both read the copy of A0's floorplan DEF in A1's layout folder without naming it as a prerequisite, so make had not
 made it. Commit c1d8230 makes the copies with A1's final views. The same clone, brought to c1d8230, ran
 ``make a1-handoff`` and ``make a1-checks`` again; the ECO stage reran on the changed make file and wrote the same
-``final.def``. OWNCHECKS
+``final.def`` (e6a1a620...) and ``final.v`` (3a65d474...). All ten own checks then passed (00:15 to 00:22), the
+target check with a floorplan utilization of 54.22% and the floorplan check with 8 of 8 items:
+
+::
+
+    PASS utilization: floorplan 54.22% of the core, band 53.0 to 55.0%
+    PASS scan chains: 48 chains, longest 315 flops, limit 400, one clock each
+    hand-off constraints: every port group within 1 ps of the mode's own
+    Liberty models: every port group and edge within 2 ps or 1% of the block, and no port optimistic by more
