@@ -482,4 +482,6 @@ faults came back, and the plan was fixed for each before the ECO stage was writt
        of a spare input is refused.
      - moderate
      - The ECO stage clears the flag on the spares that it uses, makes its edits and sets it again.
-     - the ECO stage's log and change list, and sign-off's ``frozen`` check on A1 (runs R26 to R28)
+     - a probe on A0's database, where the disconnection of a flagged spare's pin is refused, and one on A1's,
+       where the seven spares in use carry the flag again (R28); the stage's change list of every connection it
+       made; sign-off's ``frozen`` check on A1 (runs R26 to R28)
