@@ -54,8 +54,9 @@ together \
     "function:signoff run signoff/huaraz_sch.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8" \
     "function-stats:signoff run signoff/huaraz_sch_stats.toml --only lock,design,bench,mutants,coverage --out build/ci/function_stats -j 8" \
     "function-grade:signoff run signoff/huaraz_sch_8000.toml --only lock,design --out build/ci/function_grade -j 4" \
-    "bench-units:make bench-units && make bench-units-selftest" \
-    "bench-a1:make a1-bench"
+    "bench-units:make bench-units && make bench-units-selftest"
+# A1's bench runs the unit testbenches too, whose release 1.1 results share one folder with those above.
+step bench-a1 make a1-bench
 step place make place
 step grade-place make grade-place
 together \
