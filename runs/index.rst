@@ -307,3 +307,4 @@ later full run with them. The grade's rows from R17 on are timed at 1,000 ps. Th
    r25_release_2_0_1
    r26_a1_first_runs
    r27_a1_record
+   r28_release_2_1

@@ -19,8 +19,9 @@ ended in SIGNOFF PASS with the specification's limits checked against their lock
 passed in both modes at every corner, with extracted parasitics, and every one of the project's own checks passed
 too. The release run R09 repeated it with the release bars (below), and R10 signed off release 1.0.1 the same way.
 Release 1.1 (channel statistics, an ECO on this block), release 2.0 (grade 8000, the 1.1 function laid out
-afresh with `mclk` at 1.0 GHz, released not signed off) and release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
-signed off again at the same commit) have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
+afresh with `mclk` at 1.0 GHz, released not signed off), release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
+signed off again at the same commit) and release 2.1 (revision A1 of grade 8000, a metal-only change of two
+register values) have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
 is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
 ## Targets
@@ -249,6 +250,65 @@ through the `AO32x1` was not found (its effect is corrected, and the gap is the 
 `scan_en`, which needed no hold cell at its root, so the repair at the root stands untried on a real shortfall;
 and spare groups pushed off macros, of which the nearest two stand 3.0 um apart.
 
+## Release 2.1 (grade 8000 revision A1)
+
+Revision A1 is the first metal-only change of grade 8000. `THROTTLE.latency_target` resets to 222 `mclk` cycles
+instead of 200, which keeps the 1.0 target of about 222 ns at the grade's 1.0 GHz, and `ID` reads
+64'h4855_4152_415A_0002, so that firmware can tell A1 from A0 (the released grade). Nothing else changes at the
+ports or in the registers. Every cell of A0 keeps its master and place, fill included, and only M2 to M4 and the vias
+V1 to V3 change. `make a1` rebuilds the grade to its released checksums, synthesizes the patched RTL
+([eco/a1/](eco/a1/README.rst)) only as the reference for equivalence, writes the change list
+(`flow/a1_changes.py`) and runs the ECO stage (`flow/a1_eco.tcl`) on A0's final database: five edits on seven
+spares of groups 25 to 27, 17 nets rerouted between M2 and M4 while every other net keeps its wiring. Its sign-off
+configuration is `signoff/huaraz_sch_8000_a1.toml`, with the grade's locked limits, a `[frozen]` table that keeps
+the ports, pins, pin order, outline, placement, base layers, clock tree and M5 to M9 against A0's final DEF, and goals
+of 0 cells added, removed, moved and resized and at most 30 nets rerouted. The change is specified in the
+specification's section Grade 8000 revision A1, reviewed in the design review (findings 40 to 42), and its hand-off
+set, with the change list and the spare list marking the spares in use, is described in the integration notes
+(section Revision A1 (release 2.1)).
+
+**Status: signed off, release 2.1.** Release 2.1 is commit 8b8f8e7, which holds R27's rows of `runs/signoff.csv`
+and an empty `signoff/pending`. Its run of record R27, a clean clone of commit 1b60aad beside the project (`make
+signoff-a1 SIGNOFF_A1_ARGS=--record`), ended in SIGNOFF PASS with all 29 checks that apply passed, `frozen` and the
+goals among them, and its own checks passed once the copies of A0's floorplan files came with A1's views (commit
+c1d8230). The release runs R28, one clean clone of 8b8f8e7 for each block, two at a time, ran the release bars of
+A1 and of the grade side by side, then of 1.0 and 1.1, since `runs/signoff.csv` and the `Makefile`, which their
+sign-off and own checks read, have changed since 2.0.1. Each ended in SIGNOFF PASS with every own check passing, and
+every block was rebuilt to its released `final.def` and `final.v` (A1: e6a1a620..., 3a65d474...). The commits after
+8b8f8e7 change documents, run records and the landing check only.
+
+| Target | Specification | Grade 8000, A0 (R24) | Revision A1 (R27) |
+|---|---|---|---|
+| Register values | A1: `latency_target` resets to 222, `ID` ...0002 | 200; ...0001 | 222; ...0002 |
+| Cells added, removed, moved, resized | 0 (goals) | not applicable | 0, 0, 0, 0; 7 spares used of 400 |
+| Nets rerouted | at most 30 (goal) | not applicable | 17 |
+| Masks changed | metal and vias only | not applicable | M2, M3, M4, V1, V2, V3 |
+| Setup, both modes, SS | met, A0's margin as the aim | +35.1 ps | +35.5 ps |
+| Hold, both modes, FF | met, +5 ps handed off | +9.3 ps | +9.3 ps |
+| New paths, worst setup SS; hold FF | A0's margins as the aim | not applicable | +105.5 ps; +42.8 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 341.3 ps, 36.7 ps | 341.3 ps, 36.7 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 22.2 ps | 22.2 ps |
+| Idle power / full load (TT) | at most 15% | 10.40% | 10.40% |
+| Static IR drop, worse rail | at most 2% | VSS 1.80% | VSS 1.80% |
+| SLVT share of the function's cells | at most 35% | 5.8% | 5.8% |
+| Scan chain length | at most 400 | 315 | 315 |
+| Hand-off SDC and Liberty against the block | 1 ps; 2 ps or 1% | met | met |
+| Bench runs passing (RTL; both netlists) | all | 12 of 12; 24 of 24 | 12 of 12; 24 of 24, with the A1 cases |
+| A0's bench on A1's netlists; A1's bench on A0's | must fail | not applicable | 14 of 24 items pass; 8 of 24 (R26) |
+| Mutants caught | 85% all, 70% control | 96.7%, 90% | 96.7% (29 of 30), 90% (18 of 20) |
+| Lines and branches covered | 90% | 99.5%, 98.7% | 99.5%, 98.7% |
+| Equivalence of the routed netlist | proved | sign-off's equiv and rtl | sign-off's equiv and rtl; the flow's two proofs |
+
+The records are [runs/r26_a1_first_runs.rst](runs/r26_a1_first_runs.rst) (the first A1 runs, the testbenches on
+each other's netlists and the equivalence step), [runs/r27_a1_record.rst](runs/r27_a1_record.rst) and
+[runs/r28_release_2_1.rst](runs/r28_release_2_1.rst).
+
+What stays open for A1, beside what the grade left open: the flow's equivalence step gives no answer on the routed
+A1 netlist straight against the RTL (seven forms of the job were tried in R26), so it proves the routed netlist
+against the A1 synthesis and that synthesis against the RTL; the new wires keep only the technology's spacing to the
+held wires of the clock trunk, whose non-default rule special wiring cannot carry; groups 25 to 27 have fewer spares
+left; and `flow/a1_eco.tcl` repeats two procedures of the 1.1 ECO stage, which stays as released.
+
 ## Using it
 
 The tools the project needs are installed on the build machine: the `signoff` command (the sign-off), the synthesis,
@@ -258,12 +318,13 @@ larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000 |
+| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000; the bench of revision A1 |
 | `make` | synthesis and the layout flow through placement |
 | `make model` | the two Murphi models (outside CI) |
 | `make bench`, `make bench-units` | every run of the top-level testbench, and the unit testbenches, in the simulator |
-| `make signoff` | release 1.0, then release 1.1, then grade 8000: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about an hour each on a 15-core host, three hours in all; start it in the background); `SIGNOFF_ARGS`, `SIGNOFF_STATS_ARGS` and `SIGNOFF_GRADE_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
-| `make signoff-released`, `make signoff-stats`, `make signoff-grade` | the sign-off of release 1.0, of release 1.1 or of grade 8000 alone |
+| `make signoff` | release 1.0, then release 1.1, then grade 8000, then its revision A1: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about an hour each on a 15-core host, four hours in all; start it in the background); `SIGNOFF_ARGS`, `SIGNOFF_STATS_ARGS`, `SIGNOFF_GRADE_ARGS` and `SIGNOFF_A1_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
+| `make signoff-released`, `make signoff-stats`, `make signoff-grade`, `make signoff-a1` | the sign-off of release 1.0, of release 1.1, of grade 8000 or of its revision A1 alone |
+| `make a1`, `make a1-handoff`, `make a1-bench`, `make a1-checks`, `make a1-equivalence` | revision A1: the grade, the change list, the ECO stage and the GDS in `build/a1`; its hand-off views with the spare list and the change list in `build/a1/handoff`; every bench run on the A1 RTL; the grade's own checks on A1; the equivalence step on the routed A1 netlist |
 | `make grade`, `make grade-handoff`, `make grade-checks` | grade 8000: the patched copy in `build/g8000`, its synthesis at 1,000 ps and the flow to GDS; its hand-off views with the spare list in `build/g8000/handoff`; its own checks |
 | `make grade-place-paths`, `make grade-report-paths`, `make grade-pictures` | the worst path of each class of the grade at placement or on the routed block; its layout and clock pictures for `doc/` |
 | `make stats`, `make stats-handoff` | release 1.1: the patched copy in `build/stats`, its synthesis, the ECO stage on the routed 1.0 block, the finish and GDS; its hand-off views in `build/stats/handoff` |
