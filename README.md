@@ -318,7 +318,7 @@ larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000; the bench of revision A1 |
+| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000; the bench, ECO stage and equivalence step of revision A1 |
 | `make` | synthesis and the layout flow through placement |
 | `make model` | the two Murphi models (outside CI) |
 | `make bench`, `make bench-units` | every run of the top-level testbench, and the unit testbenches, in the simulator |
