@@ -76,3 +76,11 @@ Two probes on the built databases cover design review finding 42. On A0's ``fina
 input of ``spare_26_5``, whose flag is set, is refused (``ODB-0370``, an attempt to disconnect a term of a
 dont_touch instance). On A1's ``final.odb`` the seven spares in use (``spare_25_0``, ``spare_25_5``, ``spare_26_0``,
 ``spare_26_5``, ``spare_26_6``, ``spare_27_3``, ``spare_27_5``) carry the flag again, as does every unused one.
+
+Landing check
+-------------
+
+The landing check (``.ci/run`` in a clean clone of 8f916b6, with an empty home) passed all 14 steps in 798 s on an
+otherwise idle host, A1's ECO stage and equivalence (446 s) being the longest step of its last group. An earlier run
+at ebd0b09 failed ``bench-units``: A1's bench, then beside it, reran the 1.1 unit testbench into the same folder. It
+now runs after the unit testbenches.
