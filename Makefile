@@ -254,7 +254,8 @@ check-clocks: $(LAYOUT)/$(CLOCK_STAGE).odb
 	    $(call run_layout,scripts/clock_report.tcl,$(LAYOUT)/logs/check_clocks.log)
 	@cat $(LAYOUT)/clock_report.txt
 
-# A gate band that no gate can meet must fail the check, on that line
+# A gate band that no gate can meet must fail the check, on that line, and so must each leaf gate case, whose
+# edit script puts a leaf gate in a wrong place before the check
 check-clocks-selftest: $(LAYOUT)/$(CLOCK_STAGE).odb
 	@mkdir -p $(LAYOUT)/logs
 	@log=$(LAYOUT)/logs/selftest_clocks.log; \
@@ -266,6 +267,15 @@ check-clocks-selftest: $(LAYOUT)/$(CLOCK_STAGE).odb
 	else \
 	    echo "gate band 0 to 1 ps: fails, but not as expected"; tail -20 $$log; exit 1; \
 	fi
+	@for case in tests/cases/clocks_leaf_*; do \
+	    name=$$(basename $$case); \
+	    log=$(LAYOUT)/logs/selftest_$$name.log; \
+	    if CLOCK_EDIT=$$case/edit.tcl CLOCK_DB=$< CLOCK_REPORT=$(LAYOUT)/clock_selftest_$$name.txt \
+	        $(call run_script,scripts/clock_report.tcl,$$log); then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    $(call expect_lines,$$case,$$log); \
+	    echo "$$case: fails as expected: $$(grep -m1 -E -f $$case/expect $$log)"; \
+	done
 
 # Trunk, branches, trees and SRAM clock pins of the routed block at SS and FF, one corner to a session
 .PHONY: clock-trunk clock-trunk-selftest clock-picture
@@ -420,9 +430,11 @@ check-power: $(call stage_goal,$(POWER_STAGE))
 	    echo "simulation of $$run: $$(( $$(date +%s) - start )) s"; \
 	    window=$$($(PYTHON) scripts/power/power.py window $(POWER_DIR) --run $$run) || { echo "$$window"; exit 1; }; \
 	    set -- $$window; \
+	    start=$$(date +%s); \
 	    POWER_DB=$(LAYOUT)/$(POWER_STAGE).odb POWER_PARASITICS=$(POWER_PARASITICS) POWER_FROM=$$1 POWER_TO=$$2 \
 	        POWER_ACTIVITY=$(POWER_DIR)/$$run.vcd POWER_REPORT=$(POWER_DIR)/$$run.json \
 	        $(call run_layout,scripts/power/power.tcl,$(POWER_DIR)/$${run}_power.log); \
+	    echo "analysis of $$run: $$(( $$(date +%s) - start )) s"; \
 	done
 	@$(PYTHON) scripts/power/power.py judge $(POWER_DIR) --limit $(POWER_LIMIT) \
 	    --basis "$(LAYOUT)/$(POWER_STAGE).odb with $(POWER_PARASITICS) parasitics"

@@ -58,29 +58,91 @@ report_power -digits 4 -format json > $::env(POWER_REPORT)
 # Clock cells are the buffers and gates from the clock ports down to the leaves, and their switching power holds
 # the clock pins' load. A register's clock-pin power is the internal power that it keeps once its other pins are
 # made quiet, each at its own duty, so that the state-dependent tables still weigh the same.
+# Clock gates are told apart by instance name, never by cell type: a regional gate is .../u_clocking/u_gate_<region>/
+# u_cell, a leaf gate any .../u_leaf_<word>/u_cell, with / or the netlist's . as the separator. The walk down each
+# clock carries the region that the cells and registers below it belong to: the mclk trunk above the regional gates,
+# a regional gate and everything below it (leaf gates and their registers included), the ungated mclk branch below
+# mclk_ungated_buffer, and hclk.
 set block [ord::get_db_block]
-proc clock_cells {net} {
-    set cells {}
+proc gate_kind {inst} {
+    set name [plain_name $inst]
+    if {[regexp {(?:^|/)u_clocking/u_gate_(\w+)/u_cell$} $name -> region]} {
+        return [list regional $region]
+    }
+    if {[regexp {(?:^|/)u_leaf_\w+/u_cell$} $name]} {
+        return leaf
+    }
+    return {}
+}
+# Each cell's output nets, whatever its pins are called
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [found [$iterm getNet]]} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+set ::regions {}
+set ::region_of {}
+set ::leaf_gates {}
+set ::regional_gates {}
+proc add_to_region {region kind name} {
+    dict set ::region_of $name $region
+    dict lappend ::regions $region $kind $name
+}
+proc walk_clock {net region} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
             continue
         }
-        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend cells $inst {*}[clock_cells [[$inst findITerm GCLK] getNet]]
+        set name [$inst getName]
+        set kind [gate_kind $inst]
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $::region_of $name]} {
+            puts "FAIL $name is reached twice in the clock walk"
+            exit 1
+        }
+        if {[lindex $kind 0] eq "regional" && $pin eq "CLK"} {
+            set below [lindex $kind 1]
+            dict set ::regional_gates $below [plain_name $inst]
+            add_to_region $below clock $name
+            foreach out [output_nets $inst] {
+                walk_clock $out $below
+            }
+        } elseif {$kind eq "leaf" && $pin eq "CLK"} {
+            dict lappend ::leaf_gates $region [plain_name $inst]
+            add_to_region $region clock $name
+            foreach out [output_nets $inst] {
+                walk_clock $out $region
+            }
         } elseif {[is_repeater $inst]} {
-            lappend cells $inst {*}[clock_cells [[$inst findITerm Y] getNet]]
+            set below $region
+            if {[regexp {(?:^|/)mclk_ungated_buffer$} [plain_name $inst]]} {
+                set below "mclk ungated"
+            }
+            add_to_region $below clock $name
+            foreach out [output_nets $inst] {
+                walk_clock $out $below
+            }
+        } elseif {[is_flop $inst] && $pin eq "CLK"} {
+            add_to_region $region register $name
         }
     }
-    return $cells
 }
-set classes {clock {} registers {} logic {}}
+walk_clock [[$block findBTerm mclk] getNet] "mclk trunk"
+walk_clock [[$block findBTerm hclk] getNet] hclk
 set clock_names {}
-foreach port {mclk hclk} {
-    foreach inst [clock_cells [[$block findBTerm $port] getNet]] {
-        dict set clock_names [$inst getName] 1
+dict for {region members} $::regions {
+    foreach {kind name} $members {
+        if {$kind eq "clock"} {
+            dict set clock_names $name 1
+        }
     }
 }
+set classes {clock {} registers {} logic {}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] in $physical} {
@@ -90,6 +152,9 @@ foreach inst [$block getInsts] {
         dict lappend classes clock [$inst getName]
     } elseif {[is_flop $inst]} {
         dict lappend classes registers [$inst getName]
+        if {![dict exists $::region_of [$inst getName]]} {
+            add_to_region "no clock tree" register [$inst getName]
+        }
     } else {
         dict lappend classes logic [$inst getName]
     }
@@ -107,17 +172,24 @@ proc exact {names} {
 }
 
 # Sums of internal, switching and leakage power over the cells, from the report by instance
+# With a variable name, the figures of each cell are kept in that dictionary as well, by the report's name.
 set listing [file rootname $::env(POWER_REPORT)].cells.txt
-proc class_power {names} {
+proc class_power {names {store {}}} {
+    if {$store ne ""} {
+        upvar $store kept
+    }
     report_power -instances [get_cells [exact $names]] -digits 6 > $::listing
     set sums {0.0 0.0 0.0}
     set count 0
     set handle [open $::listing]
-    set pattern {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+[-0-9.e+]+\s+\S+$}
+    set pattern {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+[-0-9.e+]+\s+(\S+)$}
     foreach line [split [read $handle] \n] {
-        if {[regexp $pattern $line -> internal switching leakage]} {
+        if {[regexp $pattern $line -> internal switching leakage name]} {
             set sums [lmap sum $sums value [list $internal $switching $leakage] {expr {$sum + $value}}]
             incr count
+            if {$store ne ""} {
+                dict set kept $name [list $internal $switching $leakage]
+            }
         }
     }
     close $handle
@@ -132,6 +204,23 @@ set split {}
 dict for {class names} $classes {
     lassign [class_power $names] internal switching leakage
     dict set split $class [dict create cells [llength $names] internal $internal switching $switching leakage $leakage]
+}
+
+# Each region's clock cells, in a report of their own, so that the sums over the regions are a check on the split
+set region_figures {}
+set cell_figures {}
+dict for {region members} $::regions {
+    set clocks [lmap {kind name} $members {if {$kind ne "clock"} continue; set name}]
+    set registers [lmap {kind name} $members {if {$kind ne "register"} continue; set name}]
+    set values [list clock_cells [llength $clocks] registers [llength $registers] \
+        leaf_gates [llength [expr {[dict exists $::leaf_gates $region] ? [dict get $::leaf_gates $region] : {}}]] \
+        gate [expr {[dict exists $::regional_gates $region] ? [dict get $::regional_gates $region] : {}}]]
+    lassign {0.0 0.0 0.0} internal switching leakage
+    if {[llength $clocks]} {
+        lassign [class_power $clocks cell_figures] internal switching leakage
+    }
+    lappend values clock_internal $internal clock_switching $switching clock_leakage $leakage
+    dict set region_figures $region $values
 }
 
 # Every new setting makes the next activity query propagate afresh, so the toggling data pins are found first and
@@ -173,6 +262,53 @@ dict for {duty pins} $by_duty {
 lassign [class_power [dict get $classes registers]] internal
 dict set split register_clock_pins [dict create cells [llength [dict get $classes registers]] clocked $clocked \
     internal $internal quieted_pins $quiet]
+
+# Each region's register clock pins, in the same quiet state
+set register_figures {}
+dict for {region members} $::regions {
+    set registers [lmap {kind name} $members {if {$kind ne "register"} continue; set name}]
+    set internal 0.0
+    if {[llength $registers]} {
+        lassign [class_power $registers register_figures] internal
+    }
+    dict set region_figures $region pin_internal $internal
+}
+
+# The regions, for the judge, and every clock cell and register with its region and figures, for the bank table.
+# A register's line names the cell that drives its clock pin.
+set handle [open [file rootname $::env(POWER_REPORT)]_regions.json w]
+puts $handle "{"
+set entries {}
+dict for {region values} $region_figures {
+    lappend entries "  \"$region\": {[join [lmap {key value} $values {
+        format {"%s": %s} $key [expr {[string is double -strict $value] ? $value : "\"$value\""}]}] {, }]}"
+}
+puts $handle [join $entries ",\n"]
+puts $handle "}"
+close $handle
+
+set handle [open [file rootname $::env(POWER_REPORT)]_cells.txt w]
+puts $handle "# kind region name internal_W switching_W leakage_W clock_driver (regions with spaces written with _)"
+dict for {region members} $::regions {
+    set tag [string map {{ } _} $region]
+    foreach {kind name} $members {
+        set figures [expr {$kind eq "clock" ? $cell_figures : $register_figures}]
+        set key [expr {[dict exists $figures $name] ? $name : [string map {\\ {}} $name]}]
+        if {![dict exists $figures $key]} {
+            puts "FAIL no power figures for $kind $name"
+            exit 1
+        }
+        set drives -
+        if {$kind eq "register"} {
+            set net [[[$block findInst $name] findITerm CLK] getNet]
+            set source [driver $net]
+            set drives [expr {[found $source] ? [plain_name [$source getInst]] : "-"}]
+        }
+        puts $handle [format "%s %s %s %s %s" $kind $tag [plain_name [$block findInst $name]] \
+            [join [dict get $figures $key]] $drives]
+    }
+}
+close $handle
 
 set handle [open [file rootname $::env(POWER_REPORT)]_split.json w]
 puts $handle "{"
