@@ -13,11 +13,19 @@ foreach name {gate_arrival insertion_limit skew_limit port_spread_limit gated_sh
 }
 
 read_db $::env(CLOCK_DB)
+set routed [design_is_routed]
+
+# Routing is judged before a self-test case puts its fault into the database, because the case's new nets have no
+# wires. The block is then still extracted, and those nets are timed without wire load.
+if {[info exists ::env(CLOCK_EDIT)]} {
+    source $::env(CLOCK_EDIT)
+}
+
 read_slow_libs
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $rc_script
-if {[design_is_routed]} {
+if {$routed} {
     extract_for_timing $platform/rcx_patterns.rules
 } else {
     set_wire_rc -clock -layers $clock_layers
@@ -134,6 +142,82 @@ foreach inst [$block getInsts] {
 }
 if {$gates != 5} {
     fail "found $gates regional gates, not five"
+}
+
+# Leaf gates
+# They are held to no arrival band. Each must sit below a regional gate with SE on scan_en, and clock registers
+# only, none of them a port register (see is_port_register), a spare flop or an SRAM.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    set bank [bank_of_gate [plain_name $inst]]
+    if {$bank ne {}} {
+        lappend leaf_gates [list $bank $inst]
+    }
+}
+say ""
+if {![llength $leaf_gates]} {
+    say "no leaf gates found"
+} else {
+    say [format "%-44s %-7s %8s %10s  %s" "leaf gate bank" region arrival registers names]
+}
+set leaf_registers 0
+foreach pair [lsort -dictionary -index 0 $leaf_gates] {
+    lassign $pair bank inst
+    set region [region_of_gate [net_clock_source [[$inst findITerm CLK] getNet]]]
+    if {$region eq {}} {
+        set region none
+        fail "leaf gate $bank is behind no regional gate"
+    }
+    if {[catch {arrival [get_pins "[$inst getName]/CLK"]} time]} {
+        set time -
+        fail "leaf gate $bank has no clock arrival"
+    } else {
+        set time [format %.1f $time]
+    }
+
+    set net [[$inst findITerm SE] getNet]
+    if {![found $net]} {
+        fail "leaf gate $bank has SE unconnected"
+    } else {
+        lassign [net_behind_repeaters $net] source inversions
+        if {"scan_en" ni [lmap bterm [$source getBTerms] {$bterm getName}] || $inversions % 2} {
+            fail "leaf gate $bank has SE on [$source getName], not on scan_en"
+        }
+    }
+
+    set names {}
+    set port_names {}
+    set net [[$inst findITerm GCLK] getNet]
+    foreach sink [expr {[found $net] ? [net_sinks $net] : {}}] {
+        set cell [$sink getInst]
+        set name [plain_name $cell]
+        set pin [[$sink getMTerm] getName]
+        if {[[$cell getMaster] isBlock]} {
+            fail "leaf gate $bank clocks SRAM pin $name/$pin"
+        } elseif {[regexp {(^|/)spare_} $name]} {
+            fail "leaf gate $bank clocks spare flop $name"
+        } elseif {[bank_of_gate $name] ne {} && $pin eq "CLK"} {
+            # A leaf gate below lists its own registers
+        } elseif {$pin ne "CLK" || [is_clock_cell $cell]} {
+            fail "leaf gate $bank clocks $name/$pin, which is no register clock pin"
+        } else {
+            lappend names $name
+            if {[is_port_register $cell]} {
+                lappend port_names $name
+            }
+        }
+    }
+    if {[llength $port_names]} {
+        fail "leaf gate $bank clocks [llength $port_names] port registers: [bus_summary $port_names]"
+    }
+    if {![llength $names]} {
+        fail "leaf gate $bank clocks no registers"
+    }
+    incr leaf_registers [llength $names]
+    say [string trimright [format "%-44s %-7s %8s %10d  %s" $bank $region $time [llength $names] [bus_summary $names]]]
+}
+if {[llength $leaf_gates]} {
+    say [format "%d leaf gates clock %d registers" [llength $leaf_gates] $leaf_registers]
 }
 
 # Share of mclk flops behind a regional gate
