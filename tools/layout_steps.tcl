@@ -46,3 +46,8 @@ proc repair_routed {rules setup_margin hold_margin slew_margin} {
 proc read_net_activity {vcd scope from to} {
     read_vcd -nets -scope $scope -begin_time $from -end_time $to $vcd
 }
+
+# Clock gates that the tree builder treats as leaves of the tree: their own nets get no tree.
+proc mark_leaf_gates {names} {
+    set_cts_config -leaf_gates $names
+}
