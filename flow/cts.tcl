@@ -28,7 +28,8 @@ proc centroid {iterms} {
 # The enable register drives ENA through the inverter that its QN needs, and sometimes a buffer as well.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_clocking/u_gate_(\w+)/u_cell$} [plain_name $inst] -> region]} {
+    set region [gate_region $inst]
+    if {$region ne {}} {
         dict set gates $region $inst
     }
 }
@@ -152,12 +153,27 @@ proc beside_trunk {iterms cells} {
     }
 }
 
+# A leaf gate stands for the registers behind it, so that the gate goes by the centre of its whole region.
+proc region_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        } elseif {[is_leaf_gate $inst]} {
+            lappend sinks {*}[region_sinks [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
 set tap_nets {}
 dict for {region gate} $gates {
     [$gate findITerm CLK] connect $stretch_net
     set gated_net [[$gate findITerm GCLK] getNet]
-    beside_trunk [lsearch -all -inline -not [$gated_net getITerms] [$gate findITerm GCLK]] \
-        [list $gate {*}[lreverse [dict get $enables $region]]]
+    beside_trunk [region_sinks $gated_net] [list $gate {*}[lreverse [dict get $enables $region]]]
     lappend tap_nets [$gated_net getName]
 }
 
@@ -184,6 +200,9 @@ foreach net $trunk_nets {
 keep_on_layer $trunk_layer [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # Regional trees, the ungated tree and the hclk tree
+foreach step $tree_steps {
+    source $step
+}
 estimate_parasitics -placement
 build_clock_trees $tap_nets $clock_buffers $clock_max_skew
 report_cts -out_file $::env(LAYOUT_DIR)/5_cts_tree.rpt
@@ -197,10 +216,9 @@ proc clock_cells {net} {
         if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
             continue
         }
-        set name [[$inst getMaster] getName]
-        if {[is_repeater $inst] || [string match ICG* $name]} {
+        if {[is_repeater $inst] || [is_clock_gate $inst]} {
             lappend cells $inst
-            lappend cells {*}[clock_cells [[$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]] getNet]]
+            lappend cells {*}[clock_cells [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]] getNet]]
         }
     }
     return $cells

@@ -31,6 +31,8 @@ proc sinks {net} {
             lappend found $inst
         } elseif {[is_repeater $inst]} {
             lappend found {*}[sinks [[$inst findITerm Y] getNet]]
+        } elseif {[is_leaf_gate $inst]} {
+            lappend found {*}[sinks [[$inst findITerm GCLK] getNet]]
         }
     }
     return $found
@@ -48,7 +50,8 @@ proc mean_arrival {flops} {
 
 set roots {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_clocking/u_gate_(\w+)/u_cell$} [plain_name $inst] -> region]} {
+    set region [gate_region $inst]
+    if {$region ne {}} {
         dict set roots $region [$inst findITerm GCLK]
     }
 }
@@ -246,7 +249,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repairs leave the gates and the balance buffers as they are, as they do the trunk
-set kept [list {*}[lmap root [dict values $roots] {$root getInst}] {*}$balance_cells]
+set kept [list {*}[lmap root [dict values $roots] {$root getInst}] {*}$balance_cells {*}[leaf_gates]]
 set_dont_touch [list {*}[lmap inst $kept {$inst getName}] {*}$sram_cells]
 
 # scan_en tree

@@ -44,6 +44,9 @@ report_stage_timing 7_eco before_repair
 # The repair extracts, mends hold and setup, routes what it changed and takes back rounds that lose. Extraction
 # drops the router's metal patches, so the route is mended again before it is written.
 set violations [repair_routed $rules $setup_margin $hold_margin $slew_margin]
+foreach step $eco_steps {
+    source $step
+}
 write_stage 7_eco
 
 extract_for_timing $rules

@@ -53,6 +53,26 @@ proc plain_name {inst} {
     string map {\\/ / \\ {} . /} [$inst getName]
 }
 
+# Clock gates by instance name: the regional ones of u_clocking, and leaf gates in the wrappers of their banks
+proc gate_region {inst} {
+    if {[regexp {^u_clocking/u_gate_(\w+)/u_cell$} [plain_name $inst] -> region]} {
+        return $region
+    }
+    return {}
+}
+
+proc is_leaf_gate {inst} {
+    regexp {/u_leaf_\w+/u_cell$} [plain_name $inst]
+}
+
+proc is_clock_gate {inst} {
+    expr {[gate_region $inst] ne {} || [is_leaf_gate $inst]}
+}
+
+proc leaf_gates {} {
+    lmap inst [[ord::get_db_block] getInsts] {expr {[is_leaf_gate $inst] ? $inst : [continue]}}
+}
+
 proc find_macros {pattern} {
     set matches {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -10,6 +10,10 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
 # Timing-driven placement
+# A leaf gate's net weighs more than a data net, so that its bank's registers come together as one leaf cluster.
+foreach gate [leaf_gates] {
+    [[$gate findITerm GCLK] getNet] setWeight $leaf_net_weight
+}
 global_placement -timing_driven -density $place_density
 foreach step $place_steps {
     source $step

@@ -97,6 +97,8 @@ set scan_strip 4.32
 set place_density 0.62
 # Scripts of a grade's own, sourced after global placement
 set place_steps {}
+# Placement weight of a leaf clock gate's net, against 1 for every other net
+set leaf_net_weight 1
 
 # Clock tree
 # The trunk runs north from the mclk pin on wide M7. Its last stage drives the stretch
@@ -130,6 +132,10 @@ set setup_margin 10
 set hold_margin 5
 # Scripts of a grade's own, sourced once the tree is timed, ahead of timing repair
 set cts_steps {}
+# Scripts of a grade's own, sourced just before the clock trees are built
+set tree_steps {}
+# Scripts of a grade's own, sourced by the ECO stage once its repair is done; each sets violations again
+set eco_steps {}
 # The kit's hold buffers are weak (xp67) cells, which the dont_use list bars with the others. Hold repair alone may use
 # them: one gives the delay of three or four plain buffers.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
