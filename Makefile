@@ -22,6 +22,7 @@ export NETLIST FUNC_SDC SHIFT_SDC ECO_CHANGES
 include eco/stats.mk
 include grade/grade.mk
 include eco/a1/a1.mk
+include eco/b0/b0.mk
 
 .DEFAULT_GOAL := all
 
