@@ -188,14 +188,16 @@ handoff: $(HANDOFF_VIEWS)
 # Every result from a clean checkout, the full sign-off and the project's own checks
 # The own checks run even when sign-off fails, and the target fails if either did.
 # Release 1.0, then release 1.1 (eco/stats.mk), then grade 8000 (grade/grade.mk), then its revision A1
-# (eco/a1/a1.mk). SIGNOFF_ARGS=--record renews the 1.0 rows of runs/signoff.csv, SIGNOFF_STATS_ARGS those of 1.1,
-# SIGNOFF_GRADE_ARGS those of the grade and SIGNOFF_A1_ARGS those of A1. The own checks read the finished blocks.
+# (eco/a1/a1.mk), then its revision B0 (eco/b0/b0.mk). SIGNOFF_ARGS=--record renews the 1.0 rows of
+# runs/signoff.csv, SIGNOFF_STATS_ARGS those of 1.1, SIGNOFF_GRADE_ARGS those of the grade, SIGNOFF_A1_ARGS those of
+# A1 and SIGNOFF_B0_ARGS those of B0. The own checks read the finished blocks.
 SIGNOFF_ARGS ?=
 signoff:
 	@$(MAKE) signoff-released; released=$$?; $(MAKE) signoff-stats; stats=$$?; $(MAKE) signoff-grade; grade=$$?; \
-	    $(MAKE) signoff-a1; a1=$$?; \
-	    echo "release 1.0 exit $$released, release 1.1 exit $$stats, grade 8000 exit $$grade, revision A1 exit $$a1"; \
-	    test $$released -eq 0 -a $$stats -eq 0 -a $$grade -eq 0 -a $$a1 -eq 0
+	    $(MAKE) signoff-a1; a1=$$?; $(MAKE) signoff-b0; b0=$$?; \
+	    echo "release 1.0 exit $$released, release 1.1 exit $$stats, grade 8000 exit $$grade, revision A1 exit $$a1," \
+	        "revision B0 exit $$b0"; \
+	    test $$released -eq 0 -a $$stats -eq 0 -a $$grade -eq 0 -a $$a1 -eq 0 -a $$b0 -eq 0
 
 # $(call signoff_and_checks,CONFIGURATION,ARGUMENTS,OWN CHECKS,LABEL): sign-off of signoff/CONFIGURATION.toml, then
 # the own checks, which run even when sign-off fails

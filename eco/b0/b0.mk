@@ -68,3 +68,40 @@ b0-equivalence-synthesis: $(B0_DESIGN)
 
 b0-equivalence: $(B0_DESIGN)
 	@$(B0_MAKE) equivalence EQ_NETLIST=$(B0_LAYOUT)/final.v
+
+# Hand-off views, own checks and sign-off of B0
+# The power split of the own check goes with the views, beside the spare list of the grade's rule.
+.PHONY: b0-handoff b0-checks signoff-b0 b0-pictures
+
+ifeq ($(LAYOUT),$(B0_LAYOUT))
+$(HANDOFF)/$(TOP)_power.txt: $(LAYOUT)/final.def
+	@$(MAKE) POWER_STAGE=final POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) check-power > $(POWER_DIR)/check.txt \
+	    || { cat $(POWER_DIR)/check.txt; exit 1; }
+	@mkdir -p $(HANDOFF)
+	grep -vE '^make' $(POWER_DIR)/check.txt > $@
+endif
+
+b0-handoff: $(B0_DESIGN)
+	@$(B0_MAKE) handoff $(B0)/handoff/$(TOP)_spares.txt $(B0)/handoff/$(TOP)_power.txt
+
+# The grade's checks, and the scan shift once more on the routed netlist besides the placed one
+b0-checks: $(B0_DESIGN)
+	@$(B0_MAKE) -k CLOCK_STAGE=final POWER_STAGE=final TARGETS_STAGE=final \
+	    POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) $(GRADE_CHECKS); checks=$$?; \
+	    $(B0_MAKE) check-scan SCAN_NETLIST=$(B0_LAYOUT)/final.v SCAN_DIR=$(B0)/scan_shift_routed; routed=$$?; \
+	    echo "B0 own checks exit $$checks, routed scan shift exit $$routed"; test $$checks -eq 0 -a $$routed -eq 0
+
+# SIGNOFF_B0_ARGS=--record renews B0's rows of runs/signoff.csv. The frozen slot is A1's final DEF.
+SIGNOFF_B0_ARGS ?=
+signoff-b0: b0-handoff
+	@$(MAKE) grade-copy
+	@$(MAKE) a1-eco
+	@mkdir -p build/signoff
+	@$(call signoff_and_checks,huaraz_sch_8000_b0,$(SIGNOFF_B0_ARGS),$(MAKE) b0-checks,revision B0 )
+
+# Layout and clock pictures of the routed B0
+b0-pictures: $(B0_DESIGN)
+	@$(B0_MAKE) $(B0_LAYOUT)/final.png $(B0_LAYOUT)/final_clocks.png
+	convert $(B0_LAYOUT)/final.png -resize 360x -colors 64 doc/layout_8000_b0.png
+	convert $(B0_LAYOUT)/final_clocks.png -draw "$$(cat $(B0_LAYOUT)/final_clocks.mvg)" -colors 64 -strip \
+	    doc/clock_tree_8000_b0.png

@@ -12,7 +12,10 @@ lappend tree_steps flow/leaf_gates.tcl
 set leaf_gate_cell ICGx8DC_ASAP7_75t_R
 
 # Power recovery after routing
-# Cells are made smaller where setup keeps the grade's margin at SS, so the recovery stops 35 ps short of a miss.
+# Cells are made smaller where setup keeps the grade's margin of 35 ps at SS in sign-off. The flow's extraction
+# reads setup about 10 ps worse than sign-off's (A1: +25.4 ps against +35.5 ps), so 25 ps would do, but the
+# recovery ends a little under its margin, and a round that ends under it is taken back whole (at 25 and 28 ps
+# here). At 30 ps the round stands.
 lappend eco_steps flow/power_recovery.tcl
 set recovery_share 100
-set recovery_setup_margin 35
+set recovery_setup_margin 30
