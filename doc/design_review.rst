@@ -485,3 +485,65 @@ faults came back, and the plan was fixed for each before the ECO stage was writt
      - a probe on A0's database, where the disconnection of a flagged spare's pin is refused, and one on A1's,
        where the seven spares in use carry the flag again (R28); the stage's change list of every connection it
        made; sign-off's ``frozen`` check on A1 (runs R26 to R28)
+
+Revision B0 (power recovery on grade 8000)
+------------------------------------------
+
+The plan of revision B0 was worked through against the requirements, the grade's and A1's plans, the change and
+this specification, and its clock, power and timing budgets were computed again. Five faults came back, and the plan
+was fixed for each before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The tree builder balances every pin below a regional gate to leaf latency, a leaf gate's clock pin included,
+       so the registers behind it arrive one gate delay later and ``mclk`` insertion goes from 341.3 to about 359 ps
+       against 350.
+     - serious
+     - Each leaf gate takes a leaf buffer's place: it drives its registers itself, one gate per leaf cluster of
+       about 16 registers, sized to drive them at a leaf's slew, moved to their middle and marked a leaf of the
+       regional tree, so its net gets no tree of its own. The regional gates and the ungated buffer stay. Two causes
+       found in the trials also had to go: a regional gate placed by its direct sinks only (it now counts the
+       registers behind its leaf gates) and banks spread by their data (each leaf gate's net weighs 3 in
+       placement).
+     - the own clock check on each B0 tree and routed B0 (insertion, skew, port band, gate arrival), R30 and R31
+   * - 44
+     - Synthesis runs before scan is stitched, and an inferred gate's ``SE`` is tied off, so in shift the registers
+       of empty queue entries take no edge and every chain through them fails.
+     - serious
+     - Leaf gates are instantiated in the B0 RTL patch through ``huaraz_leaf_gate``, whose ``SE`` is the block's
+       ``scan_en``; synthesis infers none.
+     - the scan shift simulation through every chain on the placed and on the routed B0 netlist (R31)
+   * - 45
+     - The inference option gates every register with a load enable: configuration registers, the ingress head, the
+       throttle's maps, ``hclk`` registers and the port registers (those driving ``ch0_*`` and ``ch1_*``, and the
+       result input register), which set the port band.
+     - serious
+     - Gates are instantiated on the chosen banks only (specification, section Grade 8000 revision B0). The own clock
+       check lists every leaf gate and fails on one outside the five regions, in front of a port register, an SRAM
+       clock pin or a spare flop, or with ``SE`` not on ``scan_en``.
+     - that check on B0 (R31), and its five self-test cases, each a leaf gate put in a wrong place in a copy of
+       A1's database
+   * - 46
+     - Idle is about 4.0 mW of ungated clocking, which leaf gates do not touch, so full load must stay at or above
+       26.8 mW for the 15% idle ratio.
+     - serious
+     - The plan states the floor, the measurement of A1 gives it (idle 4.015 mW, floor 26.77 mW), and the power check
+       with its idle ratio runs on every B0 layout. The trunk (0.09 mW) and the ungated tree weigh little, and with
+       gating alone B0's idle share is about 12%, so they stay as the grade has them.
+     - the power check on A1 (R29) and on each B0 layout (R30, R31)
+   * - 47
+     - A relation bit is written from its row and its column, so a bank with one enable would need a new encoding,
+       which register-matched equivalence cannot compare with A1's.
+     - serious
+     - The relation matrices stay ungated and as they are. Every gated register keeps its enable in its next-state
+       logic and equals A1's register bit for bit.
+     - equivalence of the synthesized and the routed B0 netlist with the patched RTL, in the flow's step and in
+       sign-off's ``equiv`` and ``rtl`` (R31)
