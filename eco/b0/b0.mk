@@ -75,6 +75,7 @@ b0-equivalence: $(B0_DESIGN)
 
 ifeq ($(LAYOUT),$(B0_LAYOUT))
 $(HANDOFF)/$(TOP)_power.txt: $(LAYOUT)/final.def
+	@mkdir -p $(POWER_DIR)
 	@$(MAKE) POWER_STAGE=final POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) check-power > $(POWER_DIR)/check.txt \
 	    || { cat $(POWER_DIR)/check.txt; exit 1; }
 	@mkdir -p $(HANDOFF)
