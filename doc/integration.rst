@@ -364,3 +364,23 @@ A1's hand-off set holds the same files as A0's, and adds ``huaraz_sch_a1_changes
 ECO (spares used, connections made and broken, nets rerouted and the layers whose shapes changed). Its spare list
 marks each spare that A1 uses with its group. Of the 400 spares, 393 stay free for a later change, and groups 25,
 26 and 27 on the row above the configuration logic have fewer left.
+
+Revision B0 (release 2.2)
+-------------------------
+
+Revision B0 is a new base layout of grade 8000 with A1's function, so an integrator of A0 or A1 takes it as a new
+mask set in the same slot. At the ports and in the registers only ``ID`` changes: it reads
+64'h4855_4152_415A_0003, so firmware can tell B0 (revision field 3) from A1 (2) and A0 (1). B0 keeps A1's reset
+value of 222 for ``THROTTLE.latency_target``.
+
+The outline, the pins and their order, the macros' places and the power grid are the grade's, so the block drops
+into A0's slot with no change at the top, and sign-off's ``frozen`` check keeps the ports, pins, pin order and
+outline against A1's final DEF. Everything inside is laid out afresh, so every mask changes, and the LEF's
+obstructions, the timing model, the SPEF, the netlist, the scan chain file and the spare list are B0's own: a top
+level must take the whole hand-off set of B0 and time itself again against B0's timing model. The chains keep the
+grade's plan (ports, count and at most 400 flops a chain), but their order follows B0's placement. The 400 spares
+sit on the grade's grid and are all free.
+
+B0's hand-off set holds the same files as A0's and adds ``huaraz_sch_power.txt``, the power split of the own check
+by part and region for idle and full load. The leaf clock gates sit inside the block behind the regional gates, and
+their ``SE`` is the block's ``scan_en``, so the scan protocol and the test mode are A0's.

@@ -10,7 +10,8 @@ The page describes release 1.1. Release 1.0 is the same block without what is ma
 statistics registers and the clear of ``KERNEL_ERRORS``). Nothing else at the ports differs between the two. Grade
 8000 (releases 2.0 and 2.0.1, revision A0) has the function of 1.1 with ``mclk`` at 1.0 GHz. Its revision A1
 (release 2.1) differs from A0 only in two register values, ``ID`` and the reset value of
-``THROTTLE.latency_target``, which the table of registers gives per release.
+``THROTTLE.latency_target``, which the table of registers gives per release. Revision B0 (release 2.2) has A1's
+function and differs from it only in ``ID``.
 
 Clocks and resets
 -----------------
@@ -308,8 +309,8 @@ In release 1.0, indices 0x05 and 0x06 are unlisted, and ``KERNEL_ERRORS`` ignore
    * - 0x00
      - ``ID``
      - R
-     - 64'h4855_4152_415A_0001; 64'h4855_4152_415A_0002 in grade 8000 revision A1 (release 2.1). Bits 15:0
-       are the revision.
+     - 64'h4855_4152_415A_0001; 64'h4855_4152_415A_0002 in grade 8000 revision A1 (release 2.1) and
+       64'h4855_4152_415A_0003 in revision B0 (release 2.2). Bits 15:0 are the revision.
      - 1.0
    * - 0x01
      - ``CONTROL``
@@ -320,7 +321,7 @@ In release 1.0, indices 0x05 and 0x06 are unlisted, and ``KERNEL_ERRORS`` ignore
      - ``THROTTLE``
      - RW
      - [9:0] ``rate_max`` (256), [19:10] ``rate_min`` (16; 0 is stored as 1), [35:20] ``latency_target`` (200;
-       222 in grade 8000 revision A1), [39:36] ``gain_shift`` (2), [47:40] ``bucket_depth`` (8, 0 acts as 1),
+       222 in grade 8000 revisions A1 and B0), [39:36] ``gain_shift`` (2), [47:40] ``bucket_depth`` (8, 0 acts as 1),
        [51:48] ``avg_shift`` (4, 0 acts as 1)
      - 1.0
    * - 0x03

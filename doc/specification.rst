@@ -1556,3 +1556,211 @@ needed. The change reaches none of the block's worst paths, and in the ECO sessi
 A0's. Sign-off gives +35.5 ps of setup at SS and +9.3 ps of hold at FF for A1 (R27), against +35.1 ps and +9.3 ps for
 A0 (R24). The shift mode has the same hold figures and 9,000 ps more setup. The file ``a1_paths.txt`` of the layout
 folder holds all four scenes.
+
+Grade 8000 revision B0
+----------------------
+
+Revision B0 is a new base layout of grade 8000 with A1's function and less standard-cell power at full load,
+released as 2.2. At full load the five regional gates are all open, so A1 clocks every gated register in every
+cycle, whether or not it loads. Most of them hold: an entry's location is written once, when the request is
+enqueued. B0 gives the registers that load seldom a leaf clock gate of their own, below their regional gate and
+opened by the same terms that load them. ``ID`` reads 64'h4855_4152_415A_0003, since B0 is a new mask set. Nothing
+else changes at the ports or in the registers. The outline, pins, pin order, floorplan, macro places, power grid,
+spare grid and chain plan are the grade's, and synthesis, placement, clock trees and routing are new.
+
+The measurement of A1
+~~~~~~~~~~~~~~~~~~~~~
+
+The power check (``make check-power``) gives the split by part and by region, at TT on the windows of the idle and
+workload runs, with the flow's extraction. On A1 as built (run R29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Clock cells
+     - Register clock pins
+     - Logic
+     - Leakage
+     - Standard cells
+   * - A1 idle
+     - 2.065
+     - 1.691
+     - 0.111
+     - 0.148
+     - 4.015
+   * - A1 full load
+     - 13.034
+     - 16.900
+     - 8.556
+     - 0.109
+     - 38.595
+
+Sign-off gives A1 ``power_mw`` 150.628 and ``macro_power_mw`` 112.366, 38.262 mW of standard cells (R28). B0's
+goal is 85% of that, 32.52 mW, and with A1's idle of 4.015 mW full load must stay at or above 26.77 mW for the
+idle share of 15%. At full load chq0, chq1 and the kernel carry 15.27 of the 16.90 mW of register clock pins; the two
+staging regions are open in only 3.5% of the cycles, and idle is all the ungated branch, ``hclk`` and leakage.
+
+The banks
+~~~~~~~~~
+
+``make b0-measure`` finds every bank of registers in the five gated regions that shares one load enable (2,324
+banks, most of them single relation bits), with its width, the duty of its enable in the workload window, its share
+of the register clock-pin power and the worst setup slack at SS at its D pins in A1, a bound on its enable path. A
+bank is gated if it has at least 8 registers, its enable path has 100 ps or more, it holds no port register and
+feeds no SRAM input, and the gate saves more than it costs. B0 gates these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Registers
+     - Gates
+     - Load enable
+   * - Entry location ``bank_q[e]``, ``row_q[e]`` of each queue
+     - 64 of 34
+     - 128
+     - ``host_new[e] | kernel_new[e]``, duty 1.1% to 6.9%
+   * - Entry open-row copy ``open_known_q[e]``, ``open_row_q[e]``
+     - 64 of 29
+     - 128
+     - the same, ``affected_q[e]`` or ``pending_q[e]``
+   * - Open-row cache entry ``recent_bank_q[i]``, ``recent_row_q[i]``
+     - 16 of 34
+     - 32
+     - ``insert & insert_slot[i]``
+   * - Formed command ``queue_cmd_q[p]``, ``queue_staged_q[p]``
+     - 12 of 65
+     - 48
+     - ``form_valid_q & (queue_tail_q == p)``, one cycle in six at most
+   * - Generator fields ``count``, ``stride``, ``result_count``
+     - 12 of 16
+     - 12
+     - the generator's ``start``
+
+Ten open-row banks have 81 to 98 ps at their D pins, but their worst paths start at ``kernel_held_location_q``,
+whose compare picks the row that the copy takes, and the paths from the enable's own registers have 163.5 ps or
+more (``make b0-enable-slack``), so they are gated too. Left out are the output data and command registers
+``out_data_q`` and ``out_cmd_q`` (port registers, the largest lever at 2.9 mW), the result input register
+``result_data`` (port registers and an SRAM feed), the descriptor assembly (an SRAM feed), the generators' line sums
+``read_line`` and ``result_line`` (57 to 98 ps of slack, bar one), the relation matrices (each bit has an enable of
+its own, and a re-encoding could not be proved against A1), the lookup registers (enable high in 39% of the cycles),
+the output slots and every bank of fewer than 8 registers.
+
+Each gate is an instance of ``huaraz_leaf_gate``, one kit ICG cell with ``SE`` on the block's ``scan_en``, so shift
+clocks every register as before. Synthesis infers no gates. A bank is split at row bits (or into 16-bit quarters for
+the formed commands), so that each gate drives one leaf cluster of 14 to 17 registers. Every gated register keeps its
+load in its next-state logic, so it is A1's register bit for bit, and equivalence pairs them as they are.
+
+Clock trees with leaf gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf gate takes a leaf buffer's place. Before the regional trees are built, ``flow/leaf_gates.tcl`` moves each
+gate to the middle of its registers, gives it the size that drives them at a leaf's slew (``ICGx8DC``, later
+swapped to SLVT with the other clock cells) and marks it a leaf of the regional tree, so its net gets no tree of its
+own and the builder times the gate's delay into the balance. Two things had to change for that (run R30). A regional
+gate goes beside the trunk at the height of its region's middle, found from the sinks on its net, and the stage now
+counts the registers behind the leaf gates; without them the chq0 gate went 31 um higher and its tree two levels
+deeper. A bank's registers spread over 25 um by their data, and a gate that drives them is slower than a leaf
+buffer, which made the builder give every other register of the region one stage more. Placement now weighs each
+leaf gate's net 3 against 1 for a data net, and a bank spreads over 19 um. At 6 it spread over 13 um, but the
+builder's leaves then drove only 8 or 9 registers and the trees took 40% more cells. The regional gates, the trunk
+and the ungated buffer stay as the grade has them: a trunk of stronger or weaker buffers was slower, and one stage
+fewer left the regional gates under 130 ps.
+
+SRAM clock pins still hang on their registers' regional trees, never below a leaf gate, since the stage searches
+only the repeaters of a regional tree for their feed. Spare flops sit on no bank and so stay on the regional and
+ungated trees. The own clock check lists every leaf gate with its bank, region and registers (``clock_report.txt``
+of the layout folder) and fails on one outside the five regions, in front of a port register, an SRAM clock pin or a
+spare flop, or with ``SE`` not on ``scan_en``.
+
+.. list-table:: ``mclk`` at SS, own clock check (run R31)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - A1
+     - B0, first tree repaired
+     - B0, routed
+   * - Insertion
+     - at most 350 ps
+     - 341.3 ps
+     - 332.9 ps
+     - 341.9 ps
+   * - Skew
+     - at most 80 ps
+     - 36.7 ps
+     - 32.9 ps
+     - 31.1 ps
+   * - Port registers around the mean
+     - within 25 ps
+     - 22.2 ps
+     - 20.8 ps
+     - 20.6 ps
+   * - Regional gates
+     - 130 to 170 ps
+     - 143.4 to 146.5 ps
+     - 132.2 to 138.6 ps
+     - 141.9 to 145.7 ps
+   * - Registers behind a regional gate
+     - at least 90%
+     - 91.0%
+     - 91.0%
+     - 91.0%
+
+The enable of a leaf gate launches at leaf latency and is checked at the gate's clock pin plus its setup, as a
+clock-gating check that sign-off times with the other paths.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After routing, the ECO stage sources ``flow/power_recovery.tcl``: with the whole clock network under do-not-touch,
+cells with setup slack are made smaller or given a slower flavour, their nets routed again, and the repair then
+mends hold and limits. It keeps 30 ps of setup at SS in the flow's extraction, about 40 ps in sign-off's. At 25 and
+28 ps the repair ended a little under its margin and took the round back whole. In B0 it resized 5,860 cells
+(2,441 smaller, 3,129 to a slower flavour). A first version also took clock buffers to slower flavours, which moved
+``mclk`` insertion to 369.9 ps, so the clock network is now kept.
+
+Power
+~~~~~
+
+.. list-table:: Standard-cell power at TT, own power check (A1: R29; B0: R31)
+   :header-rows: 1
+
+   * - mW
+     - Clock cells
+     - Register clock pins
+     - Logic
+     - Leakage
+     - Standard cells
+   * - A1 idle
+     - 2.065
+     - 1.691
+     - 0.111
+     - 0.148
+     - 4.015
+   * - B0 idle
+     - 1.882
+     - 1.702
+     - 0.111
+     - 0.173
+     - 3.868
+   * - A1 full load
+     - 13.034
+     - 16.900
+     - 8.556
+     - 0.109
+     - 38.595
+   * - B0 full load
+     - 12.391
+     - 10.821
+     - 9.386
+     - 0.138
+     - 32.735
+
+Full load falls by 5.86 mW, 15.2%, and idle is 11.82% of it. The register clock pins give 6.08 mW, of which chq0 gives
+2.94 mW, chq1 2.92 mW and the kernel 0.23 mW. The clock cells fall by only 0.64 mW: the gates' own clock pins
+(6.39 fF each) and internal power take back most of what the quiet leaf nets save. Logic rises by 0.83 mW. B0's routed
+netlist has 1,510 cells more than A1's, 1,118 of them buffers and 102 hold cells of the repairs, and 793 more SLVT
+cells, after the recovery had taken 2,222 of its SLVT cells to a slower flavour. Sign-off's own power figure is in the README's table of
+release 2.2.

@@ -275,11 +275,23 @@ the table.
      - 0
      - as R08; as R15; 12,785
 
+   * - R31 revision B0, run of record
+     - f6fcbb5
+     - final
+     - 91,305
+     - +33.9
+     - 0
+     - +12.3
+     - 0 at the end
+     - 0
+     - 13,089.6
+
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
 those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R24 (``huaraz_sch_8000``, grade 8000 at
 1,000 ps, which kept R20's 42 figures and added six of the ``rows`` run); sign-off's record check compares each
 later full run with them. The grade's rows from R17 on are timed at 1,000 ps. The rows of ``huaraz_sch_8000_a1``
-(revision A1 of the grade) are R27's: the grade's 48 figures and five of the ``latency_window`` case.
+(revision A1 of the grade) are R27's: the grade's 48 figures and five of the ``latency_window`` case. Those of
+``huaraz_sch_8000_b0`` (revision B0) are R31's 53 figures.
 
 .. toctree::
    :maxdepth: 1
@@ -308,3 +320,6 @@ later full run with them. The grade's rows from R17 on are timed at 1,000 ps. Th
    r26_a1_first_runs
    r27_a1_record
    r28_release_2_1
+   r29_b0_measurement
+   r30_b0_clock_trees
+   r31_b0_record

@@ -133,8 +133,40 @@ B0 layouts
      - +25.3
      - 33.311
      - 11.89%
+   * - 4
+     - leaf nets weighted 6 in placement, the clock network kept out of the recovery
+     - 344.6
+     - 22.8
+     - +11.1
+     - 35.956
+     - 11.18%
+   * - 5
+     - leaf nets weighted 3
+     - 342.0
+     - 20.5
+     - +34.7
+     - 33.184
+     - 11.78%
+   * - 7
+     - run 5 with the recovery keeping 30 ps instead of 35 ps
+     - 341.9
+     - 20.6
+     - +28.4
+     - 32.735
+     - 11.82%
 
 Run 1's power recovery changed nothing: setup stood at +13.6 ps, under its 35 ps margin, and the router took the round
 back. In run 3 it resized 4,938 cells (2,514 smaller, 2,068 to a slower flavour) and saved 0.3 mW, but the flavour
 changes took in clock buffers too, which moved insertion to 369.9 ps and skew to 66.2 ps. The recovery now puts the
 whole clock network under do-not-touch first.
+
+Run 4 met every clock target, but its trees took 1,507 clock cells against 1,220 in run 1 and full load rose to
+35.96 mW: with the registers of a bank pulled together, the builder's leaves drove 8 or 9 registers in chq1 and 10
+or 11 in the kernel, against 14 to 17 before. Resetting the weights before the tree changed that little (496 cells
+in chq1's tree against 511), so the placement itself decides it. At a weight of 3 (run 5) the trees took 202, 299
+and 74 cells in chq0, chq1 and the kernel, fewer than without weights, and every clock target held. Its recovery did
+nothing, because setup stood at +34.8 ps, under the 35 ps margin. Trials of the ECO stage alone on run 5's routed
+database then showed the repair ending under its margin and taking the round back at 25 and 28 ps (at 21.6 and
+27.9 ps), and keeping it at 30 ps (5,860 cells resized, +28.4 ps after routing). Run 6 built the same layout as
+run 5 with a margin of 25 ps, and its recovery was taken back. Run 7, with 30 ps, is the layout of record:
+``final.def`` cfe48793..., ``final.v`` 8b3c00dd....

@@ -142,6 +142,59 @@ huaraz_sch_8000_a1,setup_slack_ns,0.03546
 huaraz_sch_8000_a1,synth_cells,78410
 huaraz_sch_8000_a1,timed_endpoints,80541
 huaraz_sch_8000_a1,wire_length_um,826609
+huaraz_sch_8000_b0,bench_cycles,5526
+huaraz_sch_8000_b0,bench_cycles_before_slow_read_completes,18
+huaraz_sch_8000_b0,bench_engine_blocked_cycles,828
+huaraz_sch_8000_b0,bench_filter_results_per_cycle,0.4444
+huaraz_sch_8000_b0,bench_grant_rate,1
+huaraz_sch_8000_b0,bench_grant_rate_ch0,1
+huaraz_sch_8000_b0,bench_grant_rate_ch1,1
+huaraz_sch_8000_b0,bench_hit_after_misses,6
+huaraz_sch_8000_b0,bench_idle_end_ns,3562.4
+huaraz_sch_8000_b0,bench_idle_start_ns,562.4
+huaraz_sch_8000_b0,bench_kernel_grants_before_slow_read_completes,17
+huaraz_sch_8000_b0,bench_kernel_grants_in_12_cycles_after_slow_read,9
+huaraz_sch_8000_b0,bench_kernel_grants_rate16_per_2000,125
+huaraz_sch_8000_b0,bench_kernel_rotation_rate,1
+huaraz_sch_8000_b0,bench_kernel_share_ch0,0.569
+huaraz_sch_8000_b0,bench_kernel_share_ch1,0.5463
+huaraz_sch_8000_b0,bench_load_end_ns,4003.8
+huaraz_sch_8000_b0,bench_load_start_ns,1003.8
+huaraz_sch_8000_b0,bench_middle_average,142
+huaraz_sch_8000_b0,bench_middle_rate,88
+huaraz_sch_8000_b0,bench_random_bank_rate,1
+huaraz_sch_8000_b0,bench_recovered_average,0
+huaraz_sch_8000_b0,bench_recovered_rate,256
+huaraz_sch_8000_b0,bench_rotation_rate,1
+huaraz_sch_8000_b0,bench_starvation_wait_commands_limit1,13
+huaraz_sch_8000_b0,bench_starvation_wait_commands_limit8,20
+huaraz_sch_8000_b0,bench_stats_ch0_grants,1032
+huaraz_sch_8000_b0,bench_stats_ch0_hits,276
+huaraz_sch_8000_b0,bench_stats_ch1_grants,986
+huaraz_sch_8000_b0,bench_stats_ch1_hits,582
+huaraz_sch_8000_b0,bench_stats_same_cycle_hits,6
+huaraz_sch_8000_b0,bench_stats_same_cycle_misses,10
+huaraz_sch_8000_b0,bench_throttled_average,429
+huaraz_sch_8000_b0,bench_throttled_kernel_grants_per_500,34
+huaraz_sch_8000_b0,bench_throttled_rate,8
+huaraz_sch_8000_b0,bench_window_average_high,207
+huaraz_sch_8000_b0,bench_window_average_low,207
+huaraz_sch_8000_b0,bench_window_kernel_rate_ch1,1.0008
+huaraz_sch_8000_b0,bench_window_rate_low,256
+huaraz_sch_8000_b0,bench_window_read_latency,219.14
+huaraz_sch_8000_b0,cell_area_um2,13089.6
+huaraz_sch_8000_b0,core_area_um2,37326.7
+huaraz_sch_8000_b0,die_area_um2,39060.4
+huaraz_sch_8000_b0,excepted_endpoints,120
+huaraz_sch_8000_b0,exceptions,7
+huaraz_sch_8000_b0,hold_slack_ns,0.012259
+huaraz_sch_8000_b0,max_delays_ns,1
+huaraz_sch_8000_b0,period_ns,1
+huaraz_sch_8000_b0,power_mw,144.89
+huaraz_sch_8000_b0,setup_slack_ns,0.033905
+huaraz_sch_8000_b0,synth_cells,77879
+huaraz_sch_8000_b0,timed_endpoints,81585
+huaraz_sch_8000_b0,wire_length_um,822263
 huaraz_sch_stats,bench_cycles,5576
 huaraz_sch_stats,bench_cycles_before_slow_read_completes,17
 huaraz_sch_stats,bench_engine_blocked_cycles,839

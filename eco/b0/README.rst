@@ -42,5 +42,7 @@ Command                         What it does
                                 signoff/huaraz_sch_8000_b0.toml`` and the own checks; ``SIGNOFF_B0_ARGS`` takes
                                 ``--record`` or ``--release``
 ``make a1-power``, ``b0-measure`` The power check on A1 as built, and the bank table of A1 (``build/b0/measure``)
+``make b0-report-paths``        The worst path of each class on the routed B0, the leaf gates' enables among them
+                                (``b0-place-paths`` at placement)
 ``make b0-pictures``            The layout and clock pictures of the routed B0 for ``doc/``
 =============================== ======================================================================================

@@ -1,4 +1,5 @@
-# Revision B0: measurement of A1 as built, which chooses the register banks that get leaf clock gates
+# Revision B0: measurement of A1 as built, which chooses the register banks that get leaf clock gates, and the
+# worst paths of B0 by class
 # Included from eco/b0/b0.mk. Nothing here rebuilds A1 or the grade: the layout rules of A1's sub-make are held off
 # with -o, so the power check and the timing query read A1's final files as they are.
 #
@@ -61,3 +62,12 @@ b0-enable-slack:
 	$(GRADE_ENV) POWER_DB=$(A1_LAYOUT)/final.odb ENABLE_ENTRIES="$(B0_LOW_BANKS)" \
 	    $(call run_layout,scripts/power/enable_slack.tcl,$(B0_MEASURE)/enable_slack.log)
 	@grep -E 'entry|enable' $(B0_MEASURE)/enable_slack.log
+
+# Worst path of each class, the leaf-gate enables among them, at placement (ideal clocks) and on the routed block
+.PHONY: b0-place-paths b0-report-paths
+b0-place-paths: $(B0_DESIGN)
+	@$(B0_MAKE) PATHS_DIR=$(B0)/place_paths PATHS_STAGE=4_place PATHS_CLASSES=eco/b0/paths.tcl \
+	    $(B0)/place_paths/paths_by_class.txt
+
+b0-report-paths: $(B0_DESIGN)
+	@$(B0_MAKE) report-paths PATHS_DIR=$(B0)/paths PATHS_CLASSES=eco/b0/paths.tcl

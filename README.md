@@ -21,7 +21,8 @@ too. The release run R09 repeated it with the release bars (below), and R10 sign
 Release 1.1 (channel statistics, an ECO on this block), release 2.0 (grade 8000, the 1.1 function laid out
 afresh with `mclk` at 1.0 GHz, released not signed off), release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
 signed off again at the same commit) and release 2.1 (revision A1 of grade 8000, a metal-only change of two
-register values) have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
+register values) and release 2.2 (revision B0 of grade 8000, leaf clock gates on a new base layout, in sign-off)
+have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
 is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
 ## Targets
@@ -308,6 +309,68 @@ A1 netlist straight against the RTL (seven forms of the job were tried in R26), 
 against the A1 synthesis and that synthesis against the RTL; the new wires keep only the technology's spacing to the
 held wires of the clock trunk, whose non-default rule special wiring cannot carry; groups 25 to 27 have fewer spares
 left; and `flow/a1_eco.tcl` repeats two procedures of the 1.1 ECO stage, which stays as released.
+
+## Release 2.2 (grade 8000 revision B0)
+
+Revision B0 is a new base layout of grade 8000 with A1's function and less standard-cell power at full load, where
+the five regional gates are all open and A1 clocks every gated register in every cycle. 348 leaf clock gates (the
+kit's ICG, `SE` on `scan_en`) sit below the regional gates on the register banks that the measurement of A1 chose
+(R29): each channel-queue entry's location and open-row copy, the open-row cache's entries, the formed commands and
+the kernel generators' descriptor fields, one gate per leaf cluster of about 16 registers. `ID` reads
+64'h4855_4152_415A_0003, and nothing else changes at the ports or in the registers. The outline, pins, pin order,
+floorplan, macro places, power grid, spare grid and chain plan are the grade's; synthesis, placement, clock trees and
+routing are new. `make b0` builds it from the grade's scripts with B0's settings ([eco/b0/](eco/b0/README.rst)), and
+every default of those scripts leaves 1.0, 1.1, A0 and A1 as released. Its sign-off configuration is
+`signoff/huaraz_sch_8000_b0.toml`: the grade's locked limits, a `[frozen]` table that keeps the ports, pins, pin order
+and outline against A1's final DEF, and a goal of `power_mw - macro_power_mw` at most 32.52 mW, 85% of A1's
+38.262 mW. The change is specified in the specification's section Grade 8000 revision B0, reviewed in the design
+review (findings 43 to 47), and its hand-off set, with the power split, is described in the integration notes
+(section Revision B0 (release 2.2)).
+
+<img src="doc/layout_8000_b0.png" alt="Routed layout of revision B0" width="240">
+
+The picture is B0's routed block of R31 (`make b0-pictures`); its clock nets, with the trunk and the regional gates
+marked, are in [doc/clock_tree_8000_b0.png](doc/clock_tree_8000_b0.png).
+
+**Status: release 2.2 in sign-off.** The run of record R31, a clean clone of commit f6fcbb5 beside the project
+(`make signoff-b0 SIGNOFF_B0_ARGS=--record`), passed 28 checks, `frozen` among them, and every own check; its one
+error was the power goal, which the configuration gave as a formula in the `figure` key, and which its own figures
+meet (144.890 - 112.381 = 32.509 mW against 32.52). The configuration now names the goal
+`standard_cell_power_mw`, and the release run with the release bars follows at the release commit. In a second
+clean clone, 1.0, 1.1, A0, A1 and B0 were rebuilt to their checksums and the own checks of 1.0, 1.1, A0 and A1 passed
+with the extended clock and power checks; their sign-off releases were not repeated.
+
+| Target | Specification | Revision A1 (R27, R29) | Revision B0 (R31) |
+|---|---|---|---|
+| Register values | B0: `ID` ...0003 | 222; ...0002 | 222; ...0003 |
+| Standard-cell power at full load, sign-off (TT) | at most 85% of A1's 38.262 mW | 38.262 mW | 32.509 mW (85.0%) |
+| Full load and idle, own power check (TT) | 15% below A1, idle at most 15% | 38.595 mW; 10.40% | 32.735 mW (-15.2%); 11.82% |
+| Split at full load: clock cells, register clock pins, logic, leakage | | 13.03, 16.90, 8.56, 0.11 mW | 12.39, 10.82, 9.39, 0.14 mW |
+| Leaf clock gates; registers behind them | chosen banks only | none | 348; 5,548 |
+| Setup, both modes, SS | met, +35 ps as the aim | +35.5 ps | +33.9 ps |
+| Hold, both modes, FF | met, +9 ps as the aim | +9.3 ps | +12.3 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 341.3 ps, 36.7 ps | 341.9 ps, 31.1 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 22.2 ps | 20.6 ps |
+| Regional gates reached | 130 to 170 ps | 143.4 to 146.5 ps | 141.9 to 145.7 ps |
+| mclk registers behind a regional gate | at least 90% | 91.0% | 91.0% |
+| Static IR drop, worse rail | at most 2% | 1.80% | 1.78% |
+| SLVT share of the function's cells | at most 35% | 5.8% | 6.6% |
+| Scan chain length | at most 400 | 315 | 315 |
+| Outline, pins, pin order | A0's slot | A0's | A0's (`frozen` against A1) |
+| Bench runs passing (RTL; both netlists) | all | 12 of 12; 24 of 24 | 12 of 12; 24 of 24, with the B0 cases |
+| B0's bench on A1's netlists | must fail | not applicable | 10 of 24 items pass |
+| Mutants caught | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% |
+| Lines and branches covered | 90% | 99.5%, 98.7% | 99.6%, 97.0% |
+| Equivalence of the routed netlist | proved | sign-off's equiv and rtl | sign-off's equiv and rtl; the flow's step |
+
+The records are [runs/r29_b0_measurement.rst](runs/r29_b0_measurement.rst) (the power check on A1, the bank table
+and the choice), [runs/r30_b0_clock_trees.rst](runs/r30_b0_clock_trees.rst) (how the leaf gates enter the trees, and
+the B0 layouts before the one of record) and [runs/r31_b0_record.rst](runs/r31_b0_record.rst).
+
+What stays open for B0: the sign-off releases of 1.0, 1.1, A0 and A1 at this commit, since their own checks read
+the extended clock and power checks (their own checks pass); B0's power goal passes by 0.011 mW; the bench has no
+case of its own for the formed-command places, and an open-row cache entry or a generator field can't be loaded in
+the first cycle after a wake from the ports; `duplicates` lists repeats in the new clock check cases.
 
 ## Using it
 
