@@ -381,12 +381,13 @@ larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000; the bench, ECO stage and equivalence step of revision A1 |
+| `make ci` | the landing check, as CI runs it: bench and mutants through `signoff`, the flow through placement, the placed-design and floorplan checks, equivalence of the placed netlist, and the early sign-off, for 1.0; the lock and design checks, placement and early sign-off of grade 8000; the bench, ECO stage and equivalence step of revision A1; the bench, lock and design checks, placement and early sign-off of revision B0 |
 | `make` | synthesis and the layout flow through placement |
 | `make model` | the two Murphi models (outside CI) |
 | `make bench`, `make bench-units` | every run of the top-level testbench, and the unit testbenches, in the simulator |
-| `make signoff` | release 1.0, then release 1.1, then grade 8000, then its revision A1: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about an hour each on a 15-core host, four hours in all; start it in the background); `SIGNOFF_ARGS`, `SIGNOFF_STATS_ARGS`, `SIGNOFF_GRADE_ARGS` and `SIGNOFF_A1_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
-| `make signoff-released`, `make signoff-stats`, `make signoff-grade`, `make signoff-a1` | the sign-off of release 1.0, of release 1.1, of grade 8000 or of its revision A1 alone |
+| `make signoff` | release 1.0, then release 1.1, then grade 8000, then its revisions A1 and B0: for each, the flow to GDS, the hand-off views, the full sign-off and the project's own checks (outside CI, about an hour to an hour and a half each on a 15-core host, six hours in all; start it in the background); `SIGNOFF_ARGS`, `SIGNOFF_STATS_ARGS`, `SIGNOFF_GRADE_ARGS`, `SIGNOFF_A1_ARGS` and `SIGNOFF_B0_ARGS` take `--record` (renews that release's rows of `runs/signoff.csv`) or `--release` (the release bars) |
+| `make signoff-released`, `make signoff-stats`, `make signoff-grade`, `make signoff-a1`, `make signoff-b0` | the sign-off of release 1.0, of release 1.1, of grade 8000 or of its revision A1 or B0 alone |
+| `make b0`, `make b0-handoff`, `make b0-bench`, `make b0-checks`, `make b0-equivalence`, `make b0-power`, `make b0-measure`, `make b0-report-paths`, `make b0-pictures` | revision B0: the patched copy, its synthesis and the flow to GDS in `build/b0`; its hand-off views with the spare list and the power split; every bench run on the B0 RTL; the grade's own checks on B0 and the scan shift on its routed netlist; the equivalence step on the routed netlist; the power check on its latest stage; the bank table of A1; the worst path of each class; its pictures for `doc/` ([eco/b0/](eco/b0/README.rst)) |
 | `make a1`, `make a1-handoff`, `make a1-bench`, `make a1-checks`, `make a1-equivalence` | revision A1: the grade, the change list, the ECO stage and the GDS in `build/a1`; its hand-off views with the spare list and the change list in `build/a1/handoff`; every bench run on the A1 RTL; the grade's own checks on A1; the equivalence step on the routed A1 netlist |
 | `make grade`, `make grade-handoff`, `make grade-checks` | grade 8000: the patched copy in `build/g8000`, its synthesis at 1,000 ps and the flow to GDS; its hand-off views with the spare list in `build/g8000/handoff`; its own checks |
 | `make grade-place-paths`, `make grade-report-paths`, `make grade-pictures` | the worst path of each class of the grade at placement or on the routed block; its layout and clock pictures for `doc/` |
