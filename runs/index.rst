@@ -323,3 +323,4 @@ later full run with them. The grade's rows from R17 on are timed at 1,000 ps. Th
    r29_b0_measurement
    r30_b0_clock_trees
    r31_b0_record
+   r32_b0_release

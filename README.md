@@ -21,7 +21,7 @@ too. The release run R09 repeated it with the release bars (below), and R10 sign
 Release 1.1 (channel statistics, an ECO on this block), release 2.0 (grade 8000, the 1.1 function laid out
 afresh with `mclk` at 1.0 GHz, released not signed off), release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
 signed off again at the same commit) and release 2.1 (revision A1 of grade 8000, a metal-only change of two
-register values) and release 2.2 (revision B0 of grade 8000, leaf clock gates on a new base layout, in sign-off)
+register values) and release 2.2 (revision B0 of grade 8000, leaf clock gates on a new base layout, not yet signed off)
 have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
 is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
@@ -332,13 +332,15 @@ review (findings 43 to 47), and its hand-off set, with the power split, is descr
 The picture is B0's routed block of R31 (`make b0-pictures`); its clock nets, with the trunk and the regional gates
 marked, are in [doc/clock_tree_8000_b0.png](doc/clock_tree_8000_b0.png).
 
-**Status: release 2.2 in sign-off.** The run of record R31, a clean clone of commit f6fcbb5 beside the project
-(`make signoff-b0 SIGNOFF_B0_ARGS=--record`), passed 28 checks, `frozen` among them, and every own check; its one
-error was the power goal, which the configuration gave as a formula in the `figure` key, and which its own figures
-meet (144.890 - 112.381 = 32.509 mW against 32.52). The configuration now names the goal
-`standard_cell_power_mw`, and the release run with the release bars follows at the release commit. In a second
-clean clone, 1.0, 1.1, A0, A1 and B0 were rebuilt to their checksums and the own checks of 1.0, 1.1, A0 and A1 passed
-with the extended clock and power checks; their sign-off releases were not repeated.
+**Status: release 2.2 not signed off yet.** B0's run of record R31 (a clean clone of commit f6fcbb5, `make
+signoff-b0 SIGNOFF_B0_ARGS=--record`) passed 28 checks, `frozen` among them, and every own check, but its power goal
+was given as a formula in the `figure` key and errored. With the goal named `standard_cell_power_mw`, the release
+run R32 at commit 14660fe passed 29 checks, the goal among them (32.509 mW against 32.52), and failed the record
+check on one item: the goal's figure has no row in `runs/signoff.csv`, since R31 wrote none. A new `--record` run and
+a release run after it are open. A1's release bars passed again at 14660fe (R32, SIGNOFF PASS, 30 checks, record 55
+of 55). In clean clones of f6fcbb5, 1.0, 1.1, A0, A1 and B0 were rebuilt to their checksums and the own checks of
+1.0, 1.1, A0 and A1 passed with the extended clock and power checks; the release bars of 1.0, 1.1 and A0 were not
+repeated.
 
 | Target | Specification | Revision A1 (R27, R29) | Revision B0 (R31) |
 |---|---|---|---|
@@ -365,10 +367,11 @@ with the extended clock and power checks; their sign-off releases were not repea
 
 The records are [runs/r29_b0_measurement.rst](runs/r29_b0_measurement.rst) (the power check on A1, the bank table
 and the choice), [runs/r30_b0_clock_trees.rst](runs/r30_b0_clock_trees.rst) (how the leaf gates enter the trees, and
-the B0 layouts before the one of record) and [runs/r31_b0_record.rst](runs/r31_b0_record.rst).
+the B0 layouts before the one of record) and [runs/r31_b0_record.rst](runs/r31_b0_record.rst) and
+[runs/r32_b0_release.rst](runs/r32_b0_release.rst).
 
-What stays open for B0: the sign-off releases of 1.0, 1.1, A0 and A1 at this commit, since their own checks read
-the extended clock and power checks (their own checks pass); B0's power goal passes by 0.011 mW; the bench has no
+What stays open for B0: a new run of record and B0's release run; the release bars of 1.0, 1.1 and A0, since
+their own checks read the extended clock and power checks (their own checks pass); B0's power goal passes by 0.011 mW; the bench has no
 case of its own for the formed-command places, and an open-row cache entry or a generator field can't be loaded in
 the first cycle after a wake from the ports; `duplicates` lists repeats in the new clock check cases.
 
