@@ -29,7 +29,8 @@ name, wrote none for it. The other 54 figures lie within 2% of R31's. So B0 is n
 ``--record`` run with the configuration as it stands, which writes the missing row, and a release run after it. The
 row was not written into ``runs/signoff.csv`` by hand.
 
-B0's figures equal R31's: setup +33.9 ps at SS, hold +12.3 ps at FF, ``power_mw`` 144.890 and ``macro_power_mw``
+Every own check of the grade passed on B0 again, after its sign-off (``B0 own checks exit 0, routed scan shift exit
+0``). B0's figures equal R31's: setup +33.9 ps at SS, hold +12.3 ps at FF, ``power_mw`` 144.890 and ``macro_power_mw``
 112.381.
 
 Not run: the release bars of 1.0, 1.1 and A0, whose own checks also read the extended clock and power checks. Their
