@@ -41,11 +41,12 @@ release of the FIFOs on both sides, and the flush of the host entries that an ``
 
 No port accepts a transfer while the logic behind it is in reset. While either reset is asserted, and until the block
 has left reset, ``host_req_ready`` and ``host_rsp_valid`` are 0, for ``hrst_n`` from the edge at which its assertion
-takes effect. While ``mrst_n`` is asserted, ``ch0_cmd_valid`` and ``ch1_cmd_valid`` are 0 from the edge at which the
-assertion takes effect, and the registered ``ch0_cpl_ready``, ``ch1_cpl_ready`` and ``eng_res_ready`` from the edge
-after it. Every ready rises by itself within **16 cycles** of its clock after both resets are released, and a request
-held valid from the first cycle after a reset is accepted then. ``host_req_ready`` also waits for the ``mclk`` side,
-because the ingress FIFO is held in reset while either domain is.
+takes effect, and for ``mrst_n`` alone from the second or third ``hclk`` edge after the ``mclk`` edge at which its
+assertion takes effect (a request accepted before then is lost). While ``mrst_n`` is asserted, ``ch0_cmd_valid`` and
+``ch1_cmd_valid`` are 0 from the edge at which the assertion takes effect, and the registered ``ch0_cpl_ready``,
+``ch1_cpl_ready`` and ``eng_res_ready`` from the edge after it. Every ready rises by itself within **16 cycles** of its
+clock after both resets are released, and a request held valid from the first cycle after a reset is accepted then.
+``host_req_ready`` also waits for the ``mclk`` side, because the ingress FIFO is held in reset while either domain is.
 
 What a reset of one domain alone does:
 
@@ -199,10 +200,12 @@ running filter descriptor, or that comes after the descriptor's ``result count``
 ``KERNEL_ERRORS``.
 
 ``eng_res_ready`` is registered. It is 1 only when both staging buffers will be clocked in the next cycle, each has
-room for two more results, and neither has a staging read in the next cycle. An ``eng_res_valid`` wakes the kernel
-region and both staging regions. A result is work of both staging buffers in its transfer cycle and the cycle after it,
-so the hold time shows here: after a lone result accepted in cycle ``c``, while its descriptor still runs, the last
-cycle in which ``eng_res_ready`` is 1 is ``c + CONTROL.hold_cycles + 2``.
+room for two more results, and neither has a staging read in the next cycle. It is also 0 while a granted kernel write
+of either channel waits for its staging read, as it does while that channel's commands wait for ``chN_cmd_ready``, so
+one stalled channel holds back the results of both. An ``eng_res_valid`` wakes the kernel region and both staging
+regions. A result is work of both staging buffers in its transfer cycle and the cycle after it, so the hold time shows
+here: after a lone result accepted in cycle ``c``, while its descriptor still runs, the last cycle in which
+``eng_res_ready`` is 1 is ``c + CONTROL.hold_cycles + 2``.
 
 Scheduling rules
 ----------------
@@ -214,7 +217,8 @@ Each channel has a host queue and a kernel queue of ``QUEUE_DEPTH`` entries each
    kernel entry, the channel's token mask is open.
 2. Among eligible entries, row hits win. Among those, the oldest (by enqueue cycle) wins.
 3. A starvation guard counts grants that passed over the oldest eligible entry. When the count reaches
-   ``CONTROL.starve_limit`` the next grant goes to the oldest eligible entry, and the count restarts.
+   ``CONTROL.starve_limit`` the next grant goes to the oldest eligible entry, and the count restarts. Only that forced
+   grant restarts the count. A grant that goes to the oldest eligible entry by itself leaves it unchanged.
 4. An entry is a row hit when the open row that the scheduler holds for its bank equals the entry's row. The scheduler's
    open row of a bank is the row of the last command granted to that bank, or unknown. An unknown row is never a hit.
    The scheduler may forget a bank's open row (the row table is a hint), which costs a hit and never gives a false one.
@@ -275,7 +279,7 @@ The kernel token rate, in 1/256 token per cycle, is ``rate_max - ((avg - latency
 exceeds ``rate_max``, the rate is ``rate_min``. ``rate_min`` is at least 1, so the kernel is never stopped for good.
 Each channel's bucket adds ``rate`` every cycle, up to ``bucket_depth`` tokens, and the channel's mask is open while it
 holds at least one token. In a cycle with a kernel grant the token is taken before the bucket is held to its depth, so a
-rate above 256 keeps a bucket that grants every cycle full.
+rate above 256 keeps a bucket that grants every cycle full. Both buckets are empty after ``mrst_n``.
 
 The average and the rate are registers. The sample of a completion accepted in cycle ``a`` reaches ``avg`` at edge
 ``a + 4``, the rate at edge ``a + 5`` and the mask at edge ``a + 6``, so a host completion reaches the kernel mask within
@@ -296,6 +300,7 @@ Configuration registers
 
 A configuration packet is a host request with window ``5'h1F``. Each gets one response: kind 2 with the register's
 value for a read, kind 3 for a write. Unlisted registers read as 0 and ignore writes. Fields not listed read as 0.
+``DESC_COMMIT`` and ``LAUNCH`` read as 0.
 In release 1.0, indices 0x05 and 0x06 are unlisted, and ``KERNEL_ERRORS`` ignores writes.
 
 .. list-table::
@@ -332,7 +337,8 @@ In release 1.0, indices 0x05 and 0x06 are unlisted, and ``KERNEL_ERRORS`` ignore
    * - 0x04
      - ``OUTSTANDING``
      - R
-     - [7:0] outstanding host requests of channel 0, [15:8] of channel 1
+     - [7:0] outstanding-table indices in use on channel 0 (from a host request's enqueue to its completion, stale ones
+       included), [15:8] on channel 1
      - 1.0
    * - 0x05
      - ``CH0_STATS``
@@ -370,6 +376,8 @@ In release 1.0, indices 0x05 and 0x06 are unlisted, and ``KERNEL_ERRORS`` ignore
      - ``GEN_STATUS0`` to ``GEN_STATUS3``
      - R
      - [0] busy, [1] filter, [7:2] descriptor id, [23:8] reads issued, [39:24] reads completed, [55:40] results staged
+       (a result counts once it is written into its staging buffer, which can be long after its transfer while its
+       channel's kernel queue is full)
      - 1.0
    * - 0x1C to 0x1F
      - ``GEN_WRITES0`` to ``GEN_WRITES3``
@@ -400,6 +408,8 @@ Descriptor
      - result base line address (filter)
    * - 149:134
      - result count: the number of results that the engine returns for a filter descriptor
+
+Other bits are ignored.
 
 A running generator issues reads of lines ``base + i * stride`` for ``i`` from 0 to ``count - 1``, in order, each into the
 kernel queue of its line's channel. A generator is busy from its launch until every read has completed, and for a
