@@ -19,9 +19,14 @@ proc end_try {keep} {
     }
 }
 
-# Trees below the given nets, with the skew bounded so that the builder does not spend it on timing.
-proc build_clock_trees {nets buffers max_skew} {
-    clock_tree_synthesis -clk_nets $nets -buf_list $buffers -max_skew $max_skew
+# Trees below the given nets, with the skew bounded so that the builder does not spend it on timing, and the slew that
+# the leaves aim at on register clock pins where one is given (else the libraries' own).
+proc build_clock_trees {nets buffers max_skew {leaf_slew {}}} {
+    set options {}
+    if {$leaf_slew ne {}} {
+        lappend options -max_slew $leaf_slew
+    }
+    clock_tree_synthesis -clk_nets $nets -buf_list $buffers -max_skew $max_skew {*}$options
 }
 
 # Electrical repair that also buffers ports held by case analysis (scan_en).
