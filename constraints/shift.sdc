@@ -18,6 +18,12 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+# The setup checks at the SRAM inputs get the same 10% (55 ps where the view gives 50). A check derate below 1 would
+# lower the hold requirement, so the early one stays at 1. Releases 1.0 to 2.1 were built and signed off without
+# this derate; revision B0 sets SRAM_CHECK_DERATE.
+if {[info exists ::env(SRAM_CHECK_DERATE)] && $::env(SRAM_CHECK_DERATE)} {
+    set_timing_derate -late 1.10 -cell_check $sram_cells
+}
 
 # Shift
 # scan_en is held high for the whole shift, which selects the scan input of every flop and forces every clock gate

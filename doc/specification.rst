@@ -74,7 +74,12 @@ There are two modes, each with its own constraints, arranged by clock and interf
      - every port 40% of the period
 
 Both modes use 33 ps (``mclk``) and 30 ps (``hclk``) of setup uncertainty, 8 ps of hold uncertainty, 5% early and late
-derates on cells and nets, and 10% on the SRAM macros, whose views are typical only. The only paths between the clocks
+derates on cells and nets, and 10% on the SRAM macros, whose views are typical only: early and late on their delays,
+and late on the setup checks at their inputs (``set_timing_derate -late 1.10 -cell_check``), which makes the 50 ps of
+the views 55 ps. The early check derate stays at 1, since below 1 it would lower the hold requirement. The setup
+check derate holds from revision B0 on (``SRAM_CHECK_DERATE``). Releases 1.0, 1.1, 2.0.1 and 2.1 were laid out and
+signed off with the SRAM delays derated only, so their SRAM setup checks carried no derate, and their records stand
+as made. The only paths between the clocks
 are the Gray pointers of the two FIFOs, the reset synchronizers and the cross-domain reset indications. Each is bounded
 by a maximum delay of 1.0 ns, counted without clock latency, and has no hold check. The reset ports ``mrst_n`` and
 ``hrst_n`` are bounded the same way, since they are synchronized inside. There are no clock groups and no blanket false

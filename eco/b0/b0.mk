@@ -12,7 +12,7 @@ B0_RUNS     := eco/b0/bench_runs.txt
 B0_UNITS    := $(STATS_UNITS) huaraz_leaf_gate.sv
 B0_STEPS    := $(GRADE_STEPS) eco/b0/settings.tcl
 
-B0_ENV = MCLK_PERIOD=$(GRADE_PERIOD_PS) SCAN_EN_TIMED=$(GRADE_SCAN_EN) SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) \
+B0_ENV = MCLK_PERIOD=$(GRADE_PERIOD_PS) SCAN_EN_TIMED=$(GRADE_SCAN_EN) SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) SRAM_CHECK_DERATE=1 \
     GRADE_SETTINGS=eco/b0/settings.tcl
 
 B0_MAKE = $(B0_ENV) $(MAKE) LAYOUT=$(B0_LAYOUT) DESIGN_JSON=$(B0_DESIGN) SYNTH_DIR=$(B0_SYNTH) \
