@@ -118,7 +118,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_CASES   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SPEF     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _scan_chains.txt \
-                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_arcs.txt _$(corner).spef) \
                        $(foreach case,$(HANDOFF_CASES),_$(case).sdc))
 
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
@@ -129,7 +129,7 @@ $(HANDOFF_WORK)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	grep -v '^set_driving_cell' $< > $@
 
-.PRECIOUS: $(HANDOFF_WORK)/written_%.lib
+.PRECIOUS: $(HANDOFF_WORK)/written_%.lib $(HANDOFF_WORK)/trace_%.txt
 
 $(HANDOFF_WORK)/written_%.lib $(HANDOFF)/$(TOP)_%.spef: $(LAYOUT)/final.def $(HANDOFF_WORK)/views.sdc flow/views.tcl
 	@mkdir -p $(HANDOFF)
@@ -139,22 +139,33 @@ $(HANDOFF_WORK)/written_%.lib $(HANDOFF)/$(TOP)_%.spef: $(LAYOUT)/final.def $(HA
 # $(call port_timing,SETTINGS,LOG): a table of the worst paths at every port, rise and fall
 port_timing = mkdir -p $(dir $(2)) && $(1) $(call run_script,scripts/handoff/port_timing.tcl,$(2))
 
-# The block's own port timing as the model states it: derates in, no clock uncertainty. The model writer leaves out
-# the full adders' carry-to-sum arc, so setup arcs whose worst path runs through one come out short, and it times the
-# early delay through an AO32 cell shorter than the timer, so hold arcs whose worst path runs through one come out
-# long. Both are moved to the block's figure before the model is handed off.
-$(HANDOFF_WORK)/model_%.txt: $(LAYOUT)/final.def $(HANDOFF_WORK)/views.sdc scripts/handoff/port_timing.tcl
-	@rm -f $@
-	@$(call port_timing,PORT_CORNER=$* PORT_DB=$(LAYOUT)/final.odb PORT_SDC=$(HANDOFF_WORK)/views.sdc PORT_REPORT=$@ \
-	    PORT_NOMINAL_REPORT=$(HANDOFF_WORK)/model_$*_nominal.txt,$(HANDOFF_WORK)/logs/model_$*.log) \
+# The block's own port timing as the model states it: derates in, no clock uncertainty, and the traces of the hold
+# tables listed in scripts/handoff/traced_holds.txt. The model writer leaves out the full adders' carry-to-sum arc, so
+# setup arcs whose worst path runs through one come out short; they are raised to the block's figure. It times the
+# early delay through an AO32x1 shorter than the timer, so hold arcs whose worst path runs through one come out long;
+# such a table is lowered only where it is listed and its trace holds. The moved and kept tables go with the model.
+HOLD_TRACES      := scripts/handoff/traced_holds.txt
+HOLD_TRACE_SLEWS := 0 20 80 160
+
+$(HANDOFF_WORK)/model_%.txt $(HANDOFF_WORK)/trace_%.txt: $(LAYOUT)/final.def $(HANDOFF_WORK)/views.sdc \
+        scripts/handoff/port_timing.tcl $(HOLD_TRACES)
+	@rm -f $(HANDOFF_WORK)/model_$*.txt $(HANDOFF_WORK)/trace_$*.txt
+	@$(call port_timing,PORT_CORNER=$* PORT_DB=$(LAYOUT)/final.odb PORT_SDC=$(HANDOFF_WORK)/views.sdc \
+	    PORT_REPORT=$(HANDOFF_WORK)/model_$*.txt PORT_NOMINAL_REPORT=$(HANDOFF_WORK)/model_$*_nominal.txt \
+	    PORT_TRACE_LIST=$(HOLD_TRACES) PORT_TRACE_REPORT=$(HANDOFF_WORK)/trace_$*.txt \
+	    PORT_TRACE_SLEWS="$(HOLD_TRACE_SLEWS)",$(HANDOFF_WORK)/logs/model_$*.log) \
 	    || { tail -20 $(HANDOFF_WORK)/logs/model_$*.log; exit 1; }
 
-adjust_arcs = $(PYTHON) scripts/handoff/adjust_arcs.py
+adjust_arcs = $(PYTHON) scripts/handoff/adjust_arcs.py --listed $(HOLD_TRACES)
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/written_%.lib $(HANDOFF_WORK)/model_%.txt scripts/handoff/adjust_arcs.py \
-        scripts/handoff/liberty.py scripts/handoff/ports.py
-	@rm -f $@
-	$(adjust_arcs) --liberty $< --table $(HANDOFF_WORK)/model_$*.txt --out $@
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/written_%.lib $(HANDOFF_WORK)/model_%.txt $(HANDOFF_WORK)/trace_%.txt \
+        $(HOLD_TRACES) scripts/handoff/adjust_arcs.py scripts/handoff/liberty.py scripts/handoff/ports.py
+	@rm -f $@ $(HANDOFF)/$(TOP)_$*_arcs.txt
+	$(adjust_arcs) --corner $* --liberty $< --table $(HANDOFF_WORK)/model_$*.txt \
+	    --traces $(HANDOFF_WORK)/trace_$*.txt --out $@ --moved $(HANDOFF)/$(TOP)_$*_arcs.txt
+
+$(HANDOFF)/$(TOP)_%_arcs.txt: $(HANDOFF)/$(TOP)_%.lib
+	@test -f $@
 
 $(HANDOFF)/$(TOP)_func_%.sdc: $(HANDOFF)/$(TOP)_%.spef $(FUNC_SDC) flow/views_sdc.tcl
 	VIEW_CORNER=$* VIEW_SPEF=$< MODE_SDC=$(FUNC_SDC) VIEW_SDC=$@ \
@@ -532,9 +543,11 @@ check-handoff-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c
 	@$(check_liberty) $(foreach corner,$(HANDOFF_CORNERS),--case $(corner) $(HANDOFF)/$(TOP)_$(corner).lib \
 	    $(HANDOFF_WORK)/model_$(corner).txt $(HANDOFF_WORK)/model_$(corner)_nominal.txt)
 
-# Each case edits a copy of the SS model, as handed off for the check and as written for the step that moves its
-# setup and hold arcs
-check-handoff-liberty-selftest: $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF_WORK)/written_ss.lib $(HANDOFF_WORK)/model_ss.txt
+# Each case edits a copy of the SS model, as handed off for the check, or copies of the model as written and of the
+# hold traces, for the step that moves its setup and hold arcs. A handoff_adjust case must stop the step; a
+# handoff_keep case must pass it with a hold table kept at the writer's figure.
+check-handoff-liberty-selftest: $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF_WORK)/written_ss.lib $(HANDOFF_WORK)/model_ss.txt \
+        $(HANDOFF_WORK)/trace_ss.txt
 	@for case in tests/cases/handoff_liberty_*; do \
 	    folder=$(HANDOFF_WORK)/selftest/$$(basename $$case); \
 	    rm -rf $$folder; mkdir -p $$folder; \
@@ -547,18 +560,28 @@ check-handoff-liberty-selftest: $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF_WORK)/written
 	    $(call expect_lines,$$case,$$log); \
 	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
 	done
-	@for case in tests/cases/handoff_adjust_*; do \
+	@for case in tests/cases/handoff_adjust_* tests/cases/handoff_keep_*; do \
 	    folder=$(HANDOFF_WORK)/selftest/$$(basename $$case); \
 	    rm -rf $$folder; mkdir -p $$folder; \
-	    awk -f $$case/edit.awk $(HANDOFF_WORK)/written_ss.lib > $$folder/written.lib; \
-	    if cmp -s $$folder/written.lib $(HANDOFF_WORK)/written_ss.lib; then echo "$$case: the edit changes nothing"; exit 1; fi; \
+	    cp $(HANDOFF_WORK)/written_ss.lib $$folder/written.lib; cp $(HANDOFF_WORK)/trace_ss.txt $$folder/trace.txt; \
+	    if [ -f $$case/edit.awk ]; then awk -f $$case/edit.awk $(HANDOFF_WORK)/written_ss.lib > $$folder/written.lib; fi; \
+	    if [ -f $$case/trace.awk ]; then awk -f $$case/trace.awk $(HANDOFF_WORK)/trace_ss.txt > $$folder/trace.txt; fi; \
+	    if cmp -s $$folder/written.lib $(HANDOFF_WORK)/written_ss.lib && cmp -s $$folder/trace.txt $(HANDOFF_WORK)/trace_ss.txt; \
+	        then echo "$$case: the edit changes nothing"; exit 1; fi; \
 	    log=$$folder/adjust.log; \
-	    if $(adjust_arcs) --liberty $$folder/written.lib --table $(HANDOFF_WORK)/model_ss.txt \
-	        --out $$folder/model.lib > $$log 2>&1; then \
-	        echo "$$case: passed, but must fail"; exit 1; fi; \
-	    if [ -e $$folder/model.lib ]; then echo "$$case: failed, but wrote a model"; exit 1; fi; \
-	    $(call expect_lines,$$case,$$log); \
-	    echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)"; \
+	    $(adjust_arcs) --corner ss --liberty $$folder/written.lib --table $(HANDOFF_WORK)/model_ss.txt \
+	        --traces $$folder/trace.txt --out $$folder/model.lib --moved $$folder/arcs.txt > $$log 2>&1; status=$$?; \
+	    case $$case in \
+	    *handoff_keep_*) \
+	        if [ $$status -ne 0 ]; then echo "$$case: failed, but must pass"; cat $$log; exit 1; fi; \
+	        $(call expect_lines,$$case,$$log); \
+	        echo "$$case: passes and keeps as expected: $$(grep -m1 '^kept' $$log)";; \
+	    *) \
+	        if [ $$status -eq 0 ]; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	        if [ -e $$folder/model.lib ]; then echo "$$case: failed, but wrote a model"; exit 1; fi; \
+	        $(call expect_lines,$$case,$$log); \
+	        echo "$$case: fails as expected: $$(grep -m1 FAIL $$log)";; \
+	    esac; \
 	done
 
 # The abstract and scan chain checks of make handoff, each case on an edited copy of its input
