@@ -204,7 +204,7 @@ foreach step $tree_steps {
     source $step
 }
 estimate_parasitics -placement
-build_clock_trees $tap_nets $clock_buffers $clock_max_skew
+build_clock_trees $tap_nets $clock_buffers $clock_max_skew $clock_leaf_slew
 report_cts -out_file $::env(LAYOUT_DIR)/5_cts_tree.rpt
 
 # SLVT clock cells

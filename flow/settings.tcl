@@ -119,6 +119,8 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
     BUFx24_ASAP7_75t_R}
 set clock_layers {M6 M7}
 set clock_max_skew 40
+# Slew that the tree's leaves aim at on register clock pins (ps); empty for the libraries' own aim
+set clock_leaf_slew {}
 # Regional trees that end early are delayed at the root one buffer at a time, until their mean arrival is within
 # the tolerance of the mean over all mclk registers (ps).
 set balance_buffer BUFx4_ASAP7_75t_SL
