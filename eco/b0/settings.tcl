@@ -10,12 +10,17 @@ set leaf_net_weight 3
 # Clock trees
 lappend tree_steps flow/leaf_gates.tcl
 set leaf_gate_cell ICGx8DC_ASAP7_75t_R
+# Leaves aim at 55 ps on the register clock pins. At the libraries' 33 ps the kernel's leaves drove 10 to 14
+# registers and its tree took 158 cells against 78 at 55 ps, and the trees' cells drew 0.9 mW more at full load;
+# 55 ps is about the largest register slew of the earlier layout of record (56.9 ps), whose trees met every target.
+set clock_leaf_slew 55
 
 # Power recovery after routing
-# Cells are made smaller where setup keeps the grade's margin of 35 ps at SS in sign-off. The flow's extraction
-# reads setup about 10 ps worse than sign-off's (A1: +25.4 ps against +35.5 ps), so 25 ps would do, but the
-# recovery ends a little under its margin, and a round that ends under it is taken back whole (at 25 and 28 ps
-# here). At 30 ps the round stands.
+# Cells are made smaller where setup keeps more than the margin at SS in the flow's extraction, which reads setup
+# about 10 ps worse than sign-off's (A1: +25.4 ps against +35.5 ps). The recovery ends a little under its margin,
+# and a round that ends under it after starting above it is taken back whole: with the routed block at +36.6 ps,
+# margins of 25, 30 and 33 ps were all taken back. From under its margin the round mends the paths below it as it
+# shrinks the rest, and stands: at 40 ps it resized 4,900 cells and ended at +37.6 ps.
 lappend eco_steps flow/power_recovery.tcl
 set recovery_share 100
-set recovery_setup_margin 30
+set recovery_setup_margin 40
