@@ -234,15 +234,46 @@ Four cases need care:
 
   The falling arcs were traced to the adders' carry-to-sum arc on run R07's layout. The rising arc of
   ``ch1_cmd_ready`` was not traced.
-- The model writer times the early delay through an ``AO32x1`` cell 5.5 ps (rising ``host_req_valid``) to 6.0 ps
-  (falling) shorter than the timer, before the derate, so an input whose worst hold path runs through one comes out
-  with too large a hold. The gap is the same at every clock and data slew of the table, at every load on the cell's
-  input and with or without parasitics, and the timer's own paths cut at the cell's input agree with the model
-  (run R23). The flow lowers each hold table that the block's own timing finds long by more than 0.5 ps to the
-  block's figure, by the same amount over the whole table, in the same step as the setup tables. In run R23 it
-  lowered the hold of ``host_req_valid`` by 5.06 ps (rising) and 5.07 ps (falling) at SS in 1.0, by 5.06 and
-  5.07 ps in 1.1, and by 5.20 and 0.92 ps at SS and 2.29 ps (rising) at FF in grade 8000. A setup gap of more than
-  20 ps or a hold gap of more than 10 ps stops the step, since it would be a fault of another kind.
+- The model writer times the early delay through an ``AO32x1`` cell shorter than the timer: in run R23, on grade
+  8000 at SS, by 5.47 ps through its ``A1`` input and 5.97 ps through ``B2`` before the derate, the same at every
+  clock and data slew of the table and every load on the cell's input. An input whose worst hold path runs through
+  one therefore comes out with too large a hold, on the safe side. The step lowers such a table only where it is
+  listed in ``scripts/handoff/traced_holds.txt`` (``host_req_valid``, both data edges, at SS and FF) and its trace
+  holds on the block at hand: at each of the 16 pairs of clock and data slew 0, 20, 80 and 160 ps (points of the
+  model's index), the block's worst hold path runs through an ``AO32x1`` and the model exceeds the block by the same
+  amount, within 0.1 ps. It then lowers the whole table by the least of those gaps, so that no traced point ends
+  under the block. A listed table whose trace fails keeps the writer's figure, and a hold gap above 0.5 ps at any
+  table not listed stops the step (self-test cases ``handoff_adjust_hold_unlisted``, ``handoff_keep_untraced``).
+  Each hand-off set carries the moved and kept tables of each corner in ``huaraz_sch_ss_arcs.txt`` and
+  ``huaraz_sch_ff_arcs.txt``. A setup gap of more than 20 ps or a hold gap of more than 10 ps stops the step, since
+  it would be a fault of another kind.
+
+  The hold tables that each release's hand-off moved:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Release
+       - Hold tables of ``host_req_valid`` lowered (ps)
+       - Rule
+     * - 1.0, 1.1
+       - SS rising 5.06, falling 5.07 (run R23)
+       - every hold gap of 0.5 to 10 ps, untraced
+     * - 2.0.1 (grade 8000), 2.1 (revision A1)
+       - SS rising 5.20, falling 0.92; FF rising 2.29 (run R23; A1's layout has the grade's paths at these ports)
+       - every hold gap of 0.5 to 10 ps, untraced
+     * - 2.2 (revision B0)
+       - SS rising 5.33, falling 5.74; FF rising 2.54, falling 2.59 (run R33)
+       - listed and traced: each through an ``AO32x1`` at all 16 points, gaps within 0.01 ps
+
+  The sets of 1.0 to 2.1 were handed off as made then, and none of their lowered tables was traced. Built again at
+  release 2.2 with the traced rule (run R33), the sets of 1.0 and 1.1 keep both SS tables at the writer's figure,
+  5.06 and 5.07 ps above the block, because the worst hold path of ``host_req_valid`` there runs through an
+  ``AO22x1`` and no ``AO32x1``; so the tables that 1.0 and 1.1 handed off lowered were lowered without cause, and are
+  5.06 and 5.07 ps under the writer's figure at the ideal point. The check of the models still passes on them, since
+  ``host_req_valid`` is not the worst port of the host group there. The grade's and A1's sets lower the same three
+  tables as released, by 5.20, 0.91 and 2.29 ps, now each traced through an ``AO32x1`` at all 16 points; their FF
+  falling tables have no gap.
 
 Constraints
 ~~~~~~~~~~~
@@ -325,8 +356,7 @@ Each release has its own set of hand-off views, with the same file names. ``make
 
 The grade's set holds the GDS, the LEF, the netlist, the scan chain file, the Liberty models and SPEF at SS and FF,
 and the SDC of each mode and corner, as listed in section Hand-off views. It adds the spare list,
-``huaraz_sch_spares.txt``. Note that its SS model states the hold of ``host_req_valid`` 5.2 ps more pessimistic than
-the block itself (design review, finding 37), which errs on the safe side at the top.
+``huaraz_sch_spares.txt``. The hold tables that its models lower are listed in section Timing model.
 
 In the grade ``scan_en`` is timed in shift against both ``mclk`` and ``hclk``, with an input delay of at most 4.0 ns
 and at least 0 from the clock's mean arrival at the registers. The tester may therefore change it between shift and
@@ -382,5 +412,8 @@ grade's plan (ports, count and at most 400 flops a chain), but their order follo
 sit on the grade's grid and are all free.
 
 B0's hand-off set holds the same files as A0's and adds ``huaraz_sch_power.txt``, the power split of the own check
-by part and region for idle and full load. The leaf clock gates sit inside the block behind the regional gates, and
+by part and region for idle and full load, and ``huaraz_sch_ss_arcs.txt`` and ``huaraz_sch_ff_arcs.txt``, the
+tables of the timing models that the hand-off step moved, each with its amount and trace (section Timing model; the
+step writes them for every release built now). B0 is the first release whose constraints derate the SRAM setup
+checks by 10% (specification, section Clocks and modes); this is inside the block and changes nothing at the top. The leaf clock gates sit inside the block behind the regional gates, and
 their ``SE`` is the block's ``scan_en``, so the scan protocol and the test mode are A0's.

@@ -1247,9 +1247,10 @@ The open points of this plan are:
   back about 20 ps.
 - The ingress FIFO's ``hclk`` write clocks come 29 to 35 ps after their registers, because the ``hclk`` tree has a
   single buffer below the port, and 441 hold buffers stand on that write data.
-- The hand-off Liberty models are raised at four setup arcs where the model writer leaves out the full adders'
-  carry-to-sum arc, and lowered at the SS hold arcs of ``host_req_valid``, where it times an ``AO32x1`` faster than
-  the timer (integration notes, section Timing model).
+- The hand-off Liberty models are raised at the setup arcs where the model writer leaves out the full adders'
+  carry-to-sum arc. Hold tables are lowered only where they are listed and traced through an ``AO32x1``, which the
+  writer times faster than the timer; releases 1.0 to 2.1 lowered the hold tables of ``host_req_valid`` untraced,
+  and in 1.0 and 1.1 that path runs through no ``AO32x1`` (integration notes, section Timing model).
 - Three mutants of sign-off's mutation check survive every testbench. The score, 29 of 30 over all modules and 18
   of 20 in control logic, meets the specification's bars. None of the three can be seen by a testbench, for these
   reasons:
@@ -1571,7 +1572,8 @@ cycle, whether or not it loads. Most of them hold: an entry's location is writte
 enqueued. B0 gives the registers that load seldom a leaf clock gate of their own, below their regional gate and
 opened by the same terms that load them. ``ID`` reads 64'h4855_4152_415A_0003, since B0 is a new mask set. Nothing
 else changes at the ports or in the registers. The outline, pins, pin order, floorplan, macro places, power grid,
-spare grid and chain plan are the grade's, and synthesis, placement, clock trees and routing are new.
+spare grid and chain plan are the grade's, and synthesis, placement, clock trees and routing are new. B0 is also the
+first level whose constraints derate the SRAM setup checks by 10% (section Clocks and modes).
 
 The measurement of A1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1669,7 +1671,10 @@ counts the registers behind the leaf gates; without them the chq0 gate went 31 u
 deeper. A bank's registers spread over 25 um by their data, and a gate that drives them is slower than a leaf
 buffer, which made the builder give every other register of the region one stage more. Placement now weighs each
 leaf gate's net 3 against 1 for a data net, and a bank spreads over 19 um. At 6 it spread over 13 um, but the
-builder's leaves then drove only 8 or 9 registers and the trees took 40% more cells. The regional gates, the trunk
+builder's leaves then drove only 8 or 9 registers and the trees took 40% more cells. The leaves aim at a slew of
+55 ps on the register clock pins, against the libraries' 33 ps: at 33 ps the kernel's leaves drove 10 to 14
+registers and its tree took 158 cells, against 78 at 55 ps, and the trees' cells drew 0.95 mW more at full load; at
+40, 45 and 50 ps one region's tree came out later or wider and ``mclk`` insertion went over 350 ps (run R33). The regional gates, the trunk
 and the ungated buffer stay as the grade has them: a trunk of stronger or weaker buffers was slower, and one stage
 fewer left the regional gates under 130 ps.
 
@@ -1679,7 +1684,7 @@ ungated trees. The own clock check lists every leaf gate with its bank, region a
 of the layout folder) and fails on one outside the five regions, in front of a port register, an SRAM clock pin or a
 spare flop, or with ``SE`` not on ``scan_en``.
 
-.. list-table:: ``mclk`` at SS, own clock check (run R31)
+.. list-table:: ``mclk`` at SS, own clock check (run R33)
    :header-rows: 1
 
    * - Figure
@@ -1690,23 +1695,23 @@ spare flop, or with ``SE`` not on ``scan_en``.
    * - Insertion
      - at most 350 ps
      - 341.3 ps
-     - 332.9 ps
-     - 341.9 ps
+     - 341.1 ps
+     - 347.7 ps
    * - Skew
      - at most 80 ps
      - 36.7 ps
-     - 32.9 ps
-     - 31.1 ps
+     - 36.7 ps
+     - 36.2 ps
    * - Port registers around the mean
      - within 25 ps
      - 22.2 ps
-     - 20.8 ps
-     - 20.6 ps
+     - 22.1 ps
+     - 19.0 ps
    * - Regional gates
      - 130 to 170 ps
      - 143.4 to 146.5 ps
-     - 132.2 to 138.6 ps
-     - 141.9 to 145.7 ps
+     - 132.1 to 138.6 ps
+     - 143.1 to 147.0 ps
    * - Registers behind a regional gate
      - at least 90%
      - 91.0%
@@ -1721,15 +1726,17 @@ Power recovery
 
 After routing, the ECO stage sources ``flow/power_recovery.tcl``: with the whole clock network under do-not-touch,
 cells with setup slack are made smaller or given a slower flavour, their nets routed again, and the repair then
-mends hold and limits. It keeps 30 ps of setup at SS in the flow's extraction, about 40 ps in sign-off's. At 25 and
-28 ps the repair ended a little under its margin and took the round back whole. In B0 it resized 5,860 cells
-(2,441 smaller, 3,129 to a slower flavour). A first version also took clock buffers to slower flavours, which moved
+mends hold and limits. A round that ends under its margin after starting above it is taken back whole, and the
+recovery ends a little under its margin: with the routed block at +36.6 ps in the flow's extraction, margins of 25,
+30 and 33 ps were all taken back. Its margin is therefore 40 ps, above the start, from where the round mends the paths
+under it as it shrinks the rest. In B0 it resized 4,900 cells (2,298 smaller, 2,342 to a slower flavour, 260 larger)
+and ended at +37.6 ps (run R33). A first version also took clock buffers to slower flavours, which moved
 ``mclk`` insertion to 369.9 ps, so the clock network is now kept.
 
 Power
 ~~~~~
 
-.. list-table:: Standard-cell power at TT, own power check (A1: R29; B0: R31)
+.. list-table:: Standard-cell power at TT, own power check (A1: R29; B0: R33)
    :header-rows: 1
 
    * - mW
@@ -1745,11 +1752,11 @@ Power
      - 0.148
      - 4.015
    * - B0 idle
-     - 1.882
-     - 1.702
-     - 0.111
-     - 0.173
-     - 3.868
+     - 1.879
+     - 1.687
+     - 0.107
+     - 0.161
+     - 3.835
    * - A1 full load
      - 13.034
      - 16.900
@@ -1757,15 +1764,14 @@ Power
      - 0.109
      - 38.595
    * - B0 full load
-     - 12.391
-     - 10.821
-     - 9.386
-     - 0.138
-     - 32.735
+     - 12.370
+     - 10.819
+     - 9.162
+     - 0.130
+     - 32.481
 
-Full load falls by 5.86 mW, 15.2%, and idle is 11.82% of it. The register clock pins give 6.08 mW, of which chq0 gives
-2.94 mW, chq1 2.92 mW and the kernel 0.23 mW. The clock cells fall by only 0.64 mW: the gates' own clock pins
-(6.39 fF each) and internal power take back most of what the quiet leaf nets save. Logic rises by 0.83 mW. B0's routed
-netlist has 1,510 cells more than A1's, 1,118 of them buffers and 102 hold cells of the repairs, and 793 more SLVT
-cells, after the recovery had taken 2,222 of its SLVT cells to a slower flavour. Sign-off's own power figure is in the README's table of
-release 2.2.
+Full load falls by 6.11 mW, 15.8%, and idle is 11.81% of it. The register clock pins give 6.08 mW, of which chq0 gives
+2.93 mW, chq1 2.92 mW and the kernel 0.23 mW. The clock cells fall by only 0.66 mW: the gates' own clock pins
+(6.39 fF each) and internal power take back most of what the quiet leaf nets save. Logic rises by 0.61 mW. B0's routed
+block has 90,575 standard cells of the function, 5,128 of them SLVT (5.7%). Sign-off's own power figure is in the
+README's table of release 2.2.

@@ -285,13 +285,23 @@ the table.
      - 0 at the end
      - 0
      - 13,089.6
+   * - R33 revision B0 with the SRAM check derate, run of record
+     - 1901283
+     - final
+     - 90,975
+     - +51.3
+     - 0
+     - +9.5
+     - 0 at the end
+     - 0
+     - 13,015.0
 
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
 those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R24 (``huaraz_sch_8000``, grade 8000 at
 1,000 ps, which kept R20's 42 figures and added six of the ``rows`` run); sign-off's record check compares each
 later full run with them. The grade's rows from R17 on are timed at 1,000 ps. The rows of ``huaraz_sch_8000_a1``
 (revision A1 of the grade) are R27's: the grade's 48 figures and five of the ``latency_window`` case. Those of
-``huaraz_sch_8000_b0`` (revision B0) are R31's 53 figures.
+``huaraz_sch_8000_b0`` (revision B0) are R33's 54 figures, the goal's ``standard_cell_power_mw`` among them.
 
 .. toctree::
    :maxdepth: 1
@@ -324,3 +334,4 @@ later full run with them. The grade's rows from R17 on are timed at 1,000 ps. Th
    r30_b0_clock_trees
    r31_b0_record
    r32_b0_release
+   r33_b0_sram_derate_and_hold_arcs

@@ -182,19 +182,20 @@ huaraz_sch_8000_b0,bench_window_average_low,207
 huaraz_sch_8000_b0,bench_window_kernel_rate_ch1,1.0008
 huaraz_sch_8000_b0,bench_window_rate_low,256
 huaraz_sch_8000_b0,bench_window_read_latency,219.14
-huaraz_sch_8000_b0,cell_area_um2,13089.6
+huaraz_sch_8000_b0,cell_area_um2,13015
 huaraz_sch_8000_b0,core_area_um2,37326.7
 huaraz_sch_8000_b0,die_area_um2,39060.4
 huaraz_sch_8000_b0,excepted_endpoints,120
 huaraz_sch_8000_b0,exceptions,7
-huaraz_sch_8000_b0,hold_slack_ns,0.012259
+huaraz_sch_8000_b0,hold_slack_ns,0.009533
 huaraz_sch_8000_b0,max_delays_ns,1
 huaraz_sch_8000_b0,period_ns,1
-huaraz_sch_8000_b0,power_mw,144.89
-huaraz_sch_8000_b0,setup_slack_ns,0.033905
-huaraz_sch_8000_b0,synth_cells,77879
+huaraz_sch_8000_b0,power_mw,144.582
+huaraz_sch_8000_b0,setup_slack_ns,0.051271
+huaraz_sch_8000_b0,standard_cell_power_mw,32.2023
+huaraz_sch_8000_b0,synth_cells,78383
 huaraz_sch_8000_b0,timed_endpoints,81585
-huaraz_sch_8000_b0,wire_length_um,822263
+huaraz_sch_8000_b0,wire_length_um,827386
 huaraz_sch_stats,bench_cycles,5576
 huaraz_sch_stats,bench_cycles_before_slow_read_completes,17
 huaraz_sch_stats,bench_engine_blocked_cycles,839

@@ -15,8 +15,10 @@ File                        Content
 ``tb.patch``                The model's ``ID`` and the cases that load the gated banks after a wake, after ``mrst_n``
                             and after ``hrst_n`` alone, applied after ``eco/a1/tb.patch``
 ``bench_runs.txt``          The twelve bench runs of B0, A1's with the new cases joined in
-``settings.tcl``            B0's layout settings over the grade's: leaf net weight, leaf gate cell, power recovery
-``b0.mk``                   The make rules of the copy, its synthesis and layout, the hand-off and the checks
+``settings.tcl``            B0's layout settings over the grade's: leaf net weight, leaf gate cell, leaf slew, power
+                            recovery
+``b0.mk``                   The make rules of the copy, its synthesis and layout (with ``SRAM_CHECK_DERATE``), the
+                            hand-off and the checks
 ``measure.mk``              The power check on A1 and the bank table that chose the banks
 =========================== ==========================================================================================
 

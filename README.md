@@ -21,7 +21,8 @@ too. The release run R09 repeated it with the release bars (below), and R10 sign
 Release 1.1 (channel statistics, an ECO on this block), release 2.0 (grade 8000, the 1.1 function laid out
 afresh with `mclk` at 1.0 GHz, released not signed off), release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
 signed off again at the same commit) and release 2.1 (revision A1 of grade 8000, a metal-only change of two
-register values) and release 2.2 (revision B0 of grade 8000, leaf clock gates on a new base layout, not yet signed off)
+register values) and release 2.2 (revision B0 of grade 8000, leaf clock gates on a new base layout, with the SRAM
+setup checks derated and traced hold arcs in its hand-off; not yet signed off)
 have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
 is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
@@ -55,8 +56,9 @@ marked "sign-off"; the project's own checks measure the rest.
 What stays open is listed in the specification's section Status: the block is above the planned 50,000 cells at
 the smallest accepted queue depth; three mutants cannot be seen by any testbench, for reasons given there; the
 unit testbenches in `tb/units` cover the rules that the ports cannot reach; the SRAM clock feeds leave little room
-on the mclk insertion delay and port spread; and the hand-off Liberty models carry four setup arcs raised and, since
-release 2.0.1, the two SS hold arcs of `host_req_valid` lowered to the block's own timing. The run records are in [runs/](runs/index.rst).
+on the mclk insertion delay and port spread; and the hand-off Liberty models carry setup arcs raised to the block's
+own timing and, in the sets of releases 1.0 to 2.1, hold tables of `host_req_valid` lowered without a trace
+(integration notes, section Timing model). The run records are in [runs/](runs/index.rst).
 
 ## Release 1.0
 
@@ -209,9 +211,10 @@ Release 2.0.1 is grade 8000 with the two open items of 2.0 closed, from the same
   whatever the ratio of the two clocks (commit 811e09e). Every check of the run keeps its numbers, and at 1,111 ps
   its log and full trace are unchanged on the RTL of 1.0 and 1.1 (design review, finding 38; run R23).
 - The model writer times the early delay through one `AO32x1` cell 5.5 ps shorter than the timer, so the SS hold
-  of `host_req_valid` came out 5.2 ps long. The step that writes the hand-off models lowers such hold tables to the
-  block's own figure, for every release, as it already raised the setup tables that the writer leaves short
-  (finding 37; run R23; integration notes, section Timing model).
+  of `host_req_valid` came out 5.2 ps long. The step that writes the hand-off models lowered such hold tables to the
+  block's own figure (finding 37; run R23); it moved three, SS rising and falling and FF rising, of which only SS
+  rising was traced then. Since release 2.2 it lowers a hold table only where it is listed and its trace holds
+  (integration notes, section Timing model).
 - At 1,000 ps a fourth mutant, the grant tracking of one kernel queue place, survived every run; the `rows` run has
   a case for it at its end (finding 39).
 
@@ -327,53 +330,75 @@ and outline against A1's final DEF, and a goal of `power_mw - macro_power_mw` at
 review (findings 43 to 47), and its hand-off set, with the power split, is described in the integration notes
 (section Revision B0 (release 2.2)).
 
+B0 is also the first level with two repairs (run R33):
+
+- Both modes derate the setup checks at the SRAM inputs by the specification's 10% (a late `-cell_check` derate on
+  the SRAM cells, so 55 ps where the views give 50 ps), under `SRAM_CHECK_DERATE`, which B0's make include and
+  sign-off configuration set. 1.0, 1.1, A0 and A1 were laid out and signed off without it, and keep their records:
+  their SRAM setup checks carried no derate (specification, section Clocks and modes).
+- The hand-off step lowers a hold table of the timing models only where it is listed in
+  `scripts/handoff/traced_holds.txt` and traced on the block at hand (the worst hold path through the `AO32x1` that
+  the model writer times short, with the same gap at 16 slew points), keeps the writer's figure where the trace
+  fails, and stops on any other hold gap. Each hand-off set lists its moved and kept tables
+  (`huaraz_sch_ss_arcs.txt`, `huaraz_sch_ff_arcs.txt`). B0's hand-off lowers the hold of `host_req_valid` at SS by
+  5.33 ps (rising) and 5.74 ps (falling) and at FF by 2.54 and 2.59 ps, each traced. The released sets moved, untraced:
+  1.0 and 1.1 SS rising 5.06 and falling 5.07 ps, where the path runs through no `AO32x1` (built now, they keep
+  both at the writer's figure); A0 and A1 SS rising 5.20, falling 0.92 and FF rising 2.29 ps, which now trace
+  (integration notes, section Timing model).
+
+With the derate the layout moved, and at the libraries' leaf slew aim the kernel's clock tree took twice the cells
+and full load rose to 33.468 mW. B0's leaves now aim at 55 ps, and its power recovery keeps 40 ps, above the routed
+block's slack, since from above its margin the round was taken back whole (R33).
+
 <img src="doc/layout_8000_b0.png" alt="Routed layout of revision B0" width="240">
 
-The picture is B0's routed block of R31 (`make b0-pictures`); its clock nets, with the trunk and the regional gates
+The picture is B0's routed block of R33 (`make b0-pictures`); its clock nets, with the trunk and the regional gates
 marked, are in [doc/clock_tree_8000_b0.png](doc/clock_tree_8000_b0.png).
 
-**Status: release 2.2 not signed off yet.** B0's run of record R31 (a clean clone of commit f6fcbb5, `make
-signoff-b0 SIGNOFF_B0_ARGS=--record`) passed 28 checks, `frozen` among them, and every own check, but its power goal
-was given as a formula in the `figure` key and errored. With the goal named `standard_cell_power_mw`, the release
-run R32 at commit 14660fe passed 29 checks, the goal among them (32.509 mW against 32.52), and failed the record
-check on one item: the goal's figure has no row in `runs/signoff.csv`, since R31 wrote none. A new `--record` run and
-a release run after it are open. A1's release bars passed again at 14660fe (R32, SIGNOFF PASS, 30 checks, record 55
-of 55). In clean clones of f6fcbb5, 1.0, 1.1, A0, A1 and B0 were rebuilt to their checksums and the own checks of
-1.0, 1.1, A0 and A1 passed with the extended clock and power checks; the release bars of 1.0, 1.1 and A0 were not
-repeated.
+**Status: release 2.2 not signed off yet.** B0's run of record R33 (a clean clone of commit 1901283, `make
+signoff-b0 SIGNOFF_B0_ARGS=--record`) ended in SIGNOFF PASS: 28 checks passed, `frozen` and the power goal among
+them (32.202 mW against 32.52), and it wrote B0's 54 figures to `runs/signoff.csv`. The release run with the
+release bars at this commit is R34. The grade and A1 rebuilt to their released checksums at commit 1901283, and 1.0
+too; their constraints are unchanged in effect and their records stand, so their release bars were not run again.
 
-| Target | Specification | Revision A1 (R27, R29) | Revision B0 (R31) |
+| Target | Specification | Revision A1 (R27, R29) | Revision B0 (R33) |
 |---|---|---|---|
 | Register values | B0: `ID` ...0003 | 222; ...0002 | 222; ...0003 |
-| Standard-cell power at full load, sign-off (TT) | at most 85% of A1's 38.262 mW | 38.262 mW | 32.509 mW (85.0%) |
-| Full load and idle, own power check (TT) | 15% below A1, idle at most 15% | 38.595 mW; 10.40% | 32.735 mW (-15.2%); 11.82% |
-| Split at full load: clock cells, register clock pins, logic, leakage | | 13.03, 16.90, 8.56, 0.11 mW | 12.39, 10.82, 9.39, 0.14 mW |
+| SRAM setup checks | 55 ps (50 x 1.1) | 50 ps, no derate | 55 ps |
+| Standard-cell power at full load, sign-off (TT) | at most 85% of A1's 38.262 mW | 38.262 mW | 32.202 mW (84.2%) |
+| Full load and idle, own power check (TT) | 15% below A1, idle at most 15% | 38.595 mW; 10.40% | 32.481 mW (-15.8%); 11.81% |
+| Split at full load: clock cells, register clock pins, logic, leakage | | 13.03, 16.90, 8.56, 0.11 mW | 12.37, 10.82, 9.16, 0.13 mW |
 | Leaf clock gates; registers behind them | chosen banks only | none | 348; 5,548 |
-| Setup, both modes, SS | met, +35 ps as the aim | +35.5 ps | +33.9 ps |
-| Hold, both modes, FF | met, +9 ps as the aim | +9.3 ps | +12.3 ps |
-| mclk insertion delay, skew | at most 350 ps, 80 ps | 341.3 ps, 36.7 ps | 341.9 ps, 31.1 ps |
-| Port registers around their clock's mean (mclk) | within 25 ps | 22.2 ps | 20.6 ps |
-| Regional gates reached | 130 to 170 ps | 143.4 to 146.5 ps | 141.9 to 145.7 ps |
+| Setup, both modes, SS | met, +35 ps as the aim | +35.5 ps | +51.3 ps |
+| Hold, both modes, FF | met, +9 ps as the aim | +9.3 ps | +9.5 ps |
+| mclk insertion delay, skew | at most 350 ps, 80 ps | 341.3 ps, 36.7 ps | 347.7 ps, 36.2 ps |
+| Port registers around their clock's mean (mclk) | within 25 ps | 22.2 ps | 19.0 ps |
+| Regional gates reached | 130 to 170 ps | 143.4 to 146.5 ps | 143.1 to 147.0 ps |
 | mclk registers behind a regional gate | at least 90% | 91.0% | 91.0% |
 | Static IR drop, worse rail | at most 2% | 1.80% | 1.78% |
-| SLVT share of the function's cells | at most 35% | 5.8% | 6.6% |
+| SLVT share of the function's cells | at most 35% | 5.8% | 5.7% |
 | Scan chain length | at most 400 | 315 | 315 |
 | Outline, pins, pin order | A0's slot | A0's | A0's (`frozen` against A1) |
+| Hand-off hold tables lowered | traced only | 3, untraced (SS rising and falling, FF rising) | 4, each traced |
 | Bench runs passing (RTL; both netlists) | all | 12 of 12; 24 of 24 | 12 of 12; 24 of 24, with the B0 cases |
-| B0's bench on A1's netlists | must fail | not applicable | 10 of 24 items pass |
+| B0's bench on A1's netlists | must fail | not applicable | 10 of 24 items pass (R31; RTL and bench unchanged) |
 | Mutants caught | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% |
 | Lines and branches covered | 90% | 99.5%, 98.7% | 99.6%, 97.0% |
-| Equivalence of the routed netlist | proved | sign-off's equiv and rtl | sign-off's equiv and rtl; the flow's step |
+| Equivalence of the routed netlist | proved | sign-off's equiv and rtl | sign-off's equiv and rtl |
 
 The records are [runs/r29_b0_measurement.rst](runs/r29_b0_measurement.rst) (the power check on A1, the bank table
 and the choice), [runs/r30_b0_clock_trees.rst](runs/r30_b0_clock_trees.rst) (how the leaf gates enter the trees, and
-the B0 layouts before the one of record) and [runs/r31_b0_record.rst](runs/r31_b0_record.rst) and
-[runs/r32_b0_release.rst](runs/r32_b0_release.rst).
+the B0 layouts before R31), [runs/r31_b0_record.rst](runs/r31_b0_record.rst) and
+[runs/r32_b0_release.rst](runs/r32_b0_release.rst) (B0 before the two repairs),
+[runs/r33_b0_sram_derate_and_hold_arcs.rst](runs/r33_b0_sram_derate_and_hold_arcs.rst) (the repairs, the layouts
+after them and the run of record).
 
-What stays open for B0: a new run of record and B0's release run; the release bars of 1.0, 1.1 and A0, since
-their own checks read the extended clock and power checks (their own checks pass); B0's power goal passes by 0.011 mW; the bench has no
-case of its own for the formed-command places, and an open-row cache entry or a generator field can't be loaded in
-the first cycle after a wake from the ports; `duplicates` lists repeats in the new clock check cases.
+What stays open for B0: the release run; the power goal passes by 0.318 mW; the leaf slew aim and the recovery
+margin were found from the tree report and the recovery's log, with four aims and four margins built; the bench has
+no case of its own for the formed-command places, and an open-row cache entry or a generator field can't be loaded in
+the first cycle after a wake from the ports; the hand-off sets of 1.0 to 2.1 carry hold tables lowered without a
+trace, and those of 1.0 and 1.1 through no faulty cell; a second run of 1.1's ECO stage in the project's folder gave
+another netlist than its release (R33); `duplicates` lists repeats in the clock check cases.
 
 ## Using it
 
@@ -396,7 +421,7 @@ larger disk.
 | `make grade-place-paths`, `make grade-report-paths`, `make grade-pictures` | the worst path of each class of the grade at placement or on the routed block; its layout and clock pictures for `doc/` |
 | `make stats`, `make stats-handoff` | release 1.1: the patched copy in `build/stats`, its synthesis, the ECO stage on the routed 1.0 block, the finish and GDS; its hand-off views in `build/stats/handoff` |
 | `make stats-report-paths` | the worst path of each class on the 1.1 block, the classes of the change among them (`build/stats/paths`) |
-| `make handoff` | the hand-off views of every release: GDS, LEF, netlist, scan chain file, Liberty and SPEF at SS and FF, and one SDC per mode and corner, for 1.0 in `build/handoff`, 1.1 in `build/stats/handoff` and grade 8000 in `build/g8000/handoff` with its spare list |
+| `make handoff` | the hand-off views of every release: GDS, LEF, netlist, scan chain file, Liberty and SPEF at SS and FF with the list of the Liberty tables moved at each corner, and one SDC per mode and corner, for 1.0 in `build/handoff`, 1.1 in `build/stats/handoff` and grade 8000 in `build/g8000/handoff` with its spare list |
 | `make eco` | the last fixes on the routed block: the change list `flow/eco_changes.tcl`, then repair on extracted wires |
 | `make report-paths`, `make clock-trunk` | the worst path of each class on the routed block; the clock trunk, trees and SRAM clock feeds |
 | `make equivalence` | the equivalence proof of a netlist (`EQ_NETLIST=build/layout/final.v` for the routed one) against the RTL |
