@@ -407,17 +407,20 @@ plan before the layout started.
      - the spare list of the grade (``make grade-handoff``), sign-off's ``placement`` check
    * - 37
      - The written timing model states the hold of ``host_req_valid`` at SS 5.2 ps more pessimistic than the block
-       (14.27 against 9.07 ps, rising data, and -9.81 against -15.01 ps before the tree bound of R18). The same 5 ps stand in the 1.0 model (-65.41 against -70.47 ps), but
-       there a larger arc of the port group hid them. The model writer's early delay through the ``AO32x1`` on the
+       (14.27 against 9.07 ps, rising data, and -9.81 against -15.01 ps before the tree bound of R18). About 5 ps stand
+       in the 1.0 model too (-65.41 against -70.47 ps), where a larger arc of the port group hid them. The model writer's early delay through the ``AO32x1`` on the
        port's worst hold path is 5.47 ps (nominal) shorter than the timer's, the same at every slew and load of the
        table; derates, common-path pessimism, index interpolation and the clock at the register were each ruled
        out, and the writer's inner cause was not found (run R23).
      - minor
-     - The step that writes the models lowers each hold table that the block's timing finds long by more than
-       0.5 ps to the block's figure, by one amount over the table (``scripts/handoff/adjust_arcs.py``, beside the
-       raised setup tables), for every release; a gap over 10 ps stops it.
-     - ``make check-handoff-liberty`` on 1.0, 1.1 and the grade (R23, and with every own check in R24 and R25); the
-       self-test case ``handoff_adjust_hold_far``
+     - The step that writes the models lowers a hold table only where it is listed in
+       ``scripts/handoff/traced_holds.txt`` and its trace holds: the block's worst hold path runs through the
+       ``AO32x1`` at 16 pairs of clock and data slew, with the same gap at each. It keeps the writer's figure where
+       the trace fails and stops on any other hold gap above 0.5 ps. Releases 1.0 to 2.1 lowered every gap of 0.5 to
+       10 ps untraced; in 1.0 and 1.1 the port's worst hold path runs through an ``AO22x1`` and no ``AO32x1`` (R33).
+     - ``make check-handoff-liberty`` on 1.0, 1.1 and the grade (R23, and with every own check in R24 and R25), the
+       step on every release's layout (R33); the self-test cases ``handoff_adjust_hold_far``,
+       ``handoff_adjust_hold_unlisted``, ``handoff_adjust_trace_unread`` and ``handoff_keep_untraced``
    * - 38
      - The testbench's four-bank rotation (run ``rows``) stopped the host traffic once 350 commands had left and
        expects 396 row hits from 400 requests. That held only while ``hclk`` is faster than ``mclk``. At

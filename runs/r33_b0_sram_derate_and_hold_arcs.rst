@@ -230,5 +230,8 @@ among them, which R31 had not written; B0's rows there are R33's.
      - 96.7%, 90%, 99.55%, 97.0%
      - 96.7%, 90%, 99.55%, 97.0%
 
+Every own check of the grade then passed on B0 in the clone (``revision B0 sign-off exit 0, own checks exit 0``), with
+the figures of the layout given above, which is the same to the bit.
+
 The three surviving mutants are those of R31 (an inverted register-file write clock, ``form_slot`` stuck at 1, a
 staging RAM write enable stuck at 1), and the bench, RTL and testbench are R31's.
