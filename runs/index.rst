@@ -295,6 +295,16 @@ the table.
      - 0 at the end
      - 0
      - 13,015.0
+   * - R34 revision B0, release run (PASS)
+     - 8e9b671
+     - final, full sign-off with the release bars
+     - 90,975
+     - +51.3
+     - 0
+     - +9.5
+     - 0 at the end
+     - 0
+     - 13,015.0
 
 ``runs/signoff.csv`` holds the main figures of R08 (``huaraz_sch``), written by ``make signoff SIGNOFF_ARGS=--record``,
 those of R15 (``huaraz_sch_stats``, which replaced R12's) and those of R24 (``huaraz_sch_8000``, grade 8000 at
@@ -335,3 +345,4 @@ later full run with them. The grade's rows from R17 on are timed at 1,000 ps. Th
    r31_b0_record
    r32_b0_release
    r33_b0_sram_derate_and_hold_arcs
+   r34_b0_release

@@ -22,7 +22,7 @@ Release 1.1 (channel statistics, an ECO on this block), release 2.0 (grade 8000,
 afresh with `mclk` at 1.0 GHz, released not signed off), release 2.0.1 (grade 8000 signed off, with 1.0 and 1.1
 signed off again at the same commit) and release 2.1 (revision A1 of grade 8000, a metal-only change of two
 register values) and release 2.2 (revision B0 of grade 8000, leaf clock gates on a new base layout, with the SRAM
-setup checks derated and traced hold arcs in its hand-off; not yet signed off)
+setup checks derated and traced hold arcs in its hand-off; signed off)
 have their own sections below. Only SIGNOFF PASS counts as signed off. The RTL
 is frozen at commit a2f0137, and the outline at 157.248 x 248.4 um. `signoff/pending` is empty.
 
@@ -355,10 +355,11 @@ block's slack, since from above its margin the round was taken back whole (R33).
 The picture is B0's routed block of R33 (`make b0-pictures`); its clock nets, with the trunk and the regional gates
 marked, are in [doc/clock_tree_8000_b0.png](doc/clock_tree_8000_b0.png).
 
-**Status: release 2.2 not signed off yet.** B0's run of record R33 (a clean clone of commit 1901283, `make
-signoff-b0 SIGNOFF_B0_ARGS=--record`) ended in SIGNOFF PASS: 28 checks passed, `frozen` and the power goal among
-them (32.202 mW against 32.52), and it wrote B0's 54 figures to `runs/signoff.csv`. The release run with the
-release bars at this commit is R34. The grade and A1 rebuilt to their released checksums at commit 1901283, and 1.0
+**Status: signed off, release 2.2.** Release 2.2 is commit 8e9b671. Its release run R34 (a clean clone beside the
+project, `make signoff-b0 SIGNOFF_B0_ARGS=--release`) ended in SIGNOFF PASS with 30 checks, `lock`, `frozen`, the
+power goal (32.202 mW against 32.52) and the comparison with R33's 54 recorded figures (56 items) among them, and
+every own check passed. B0's run of record R33 (a clean clone of commit 1901283, `--record`) had ended in SIGNOFF
+PASS with 28 checks and written those figures to `runs/signoff.csv`. The grade and A1 rebuilt to their released checksums at commit 1901283, and 1.0
 too; their constraints are unchanged in effect and their records stand, so their release bars were not run again.
 
 | Target | Specification | Revision A1 (R27, R29) | Revision B0 (R33) |
@@ -391,9 +392,9 @@ and the choice), [runs/r30_b0_clock_trees.rst](runs/r30_b0_clock_trees.rst) (how
 the B0 layouts before R31), [runs/r31_b0_record.rst](runs/r31_b0_record.rst) and
 [runs/r32_b0_release.rst](runs/r32_b0_release.rst) (B0 before the two repairs),
 [runs/r33_b0_sram_derate_and_hold_arcs.rst](runs/r33_b0_sram_derate_and_hold_arcs.rst) (the repairs, the layouts
-after them and the run of record).
+after them and the run of record) and [runs/r34_b0_release.rst](runs/r34_b0_release.rst) (the release run).
 
-What stays open for B0: the release run; the power goal passes by 0.318 mW; the leaf slew aim and the recovery
+What stays open for B0: the power goal passes by 0.318 mW, and `mclk` insertion is 347.7 ps of 350; the leaf slew aim and the recovery
 margin were found from the tree report and the recovery's log, with four aims and four margins built; the bench has
 no case of its own for the formed-command places, and an open-row cache entry or a generator field can't be loaded in
 the first cycle after a wake from the ports; the hand-off sets of 1.0 to 2.1 carry hold tables lowered without a
